@@ -14,3 +14,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # Clock leaves split to the slew limit and timing repaired again on
 # global-route parasitics, ahead of detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+
+# Clock-tree slew repaired at the typical corner on extracted parasitics:
+# repeaters on long clock wires, the changed nets routed again
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/clock_repair.tcl
