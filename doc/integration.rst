@@ -233,19 +233,19 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
      - ``clk_reg`` mean insertion
      - ``clk_reg`` skew
    * - slow, 1.08 V, 125 C
-     - 2.321
-     - 0.880
+     - 2.175
+     - 1.140
      - 0.889
      - 0.216
    * - typical, 1.2 V, 25 C
-     - 1.479
-     - 0.607
-     - 0.567
+     - 1.396
+     - 0.742
+     - 0.568
      - 0.144
    * - fast, 1.32 V, -40 C
-     - 1.002
-     - 0.451
-     - 0.384
+     - 0.959
+     - 0.519
+     - 0.385
      - 0.099
 
 Both resets are active low and asserted asynchronously. Each must stay low for

@@ -402,8 +402,13 @@ edge at the registers' clock pins, each taken midway between its early and
 late arrival, with the macros left out. The chip therefore delivers each clock
 at our port earlier than at its own registers by that mean, the insertion
 delay, and balances its tree against the figures below. They are those of the
-routed base design with the flow's extracted parasitics (run fix1 of
-``runs/closure.rst``). The ``clk_reg`` skew includes the lockup latch at the
+routed base design with the flow's extracted parasitics (run fix5 of
+``runs/closure.rst``). The clock repair after routing put repeaters halfway
+along the clock wires that the router had taken round macros and a buffer at
+the ``clk_core`` pin. Against run fix1 the mean ``clk_core`` insertion at the
+slow corner fell by 146 ps and the skew rose by 260 ps (from 0.880 ns, the
+latest pin now on a segmenter leaf behind three repeaters on the route round a log buffer); setup and hold were
+repaired on this tree. The ``clk_reg`` skew includes the lockup latch at the
 head of chain 0, whose leaf was split at global route. Because the tree is
 frozen with the netlist, the ECO revisions keep them. Skew is the latest minus
 the earliest arrival over every register and macro clock pin of the clock. The
@@ -418,19 +423,19 @@ functional and shift modes give the same figures.
      - ``clk_reg`` insertion
      - ``clk_reg`` skew
    * - slow, 1.08 V, 125 C
-     - 2.321
-     - 0.880
+     - 2.175
+     - 1.140
      - 0.889
      - 0.216
    * - typical, 1.2 V, 25 C
-     - 1.479
-     - 0.607
-     - 0.567
+     - 1.396
+     - 0.742
+     - 0.568
      - 0.144
    * - fast, 1.32 V, -40 C
-     - 1.002
-     - 0.451
-     - 0.384
+     - 0.959
+     - 0.519
+     - 0.385
      - 0.099
 
 The insertion delay must stay within 50 ps of the table at every corner.
