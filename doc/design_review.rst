@@ -337,3 +337,19 @@ the bench run or flow run that covers it. Bench runs are named by their
        pin of the tree, from the platform's Liberty.
      - ``make own-clock`` and ``make own-clock-selftest`` (a downsized trunk
        buffer must fail skew and slew)
+   * - R31
+     - serious
+     - Clock wires ran round macros: the tree builder places its buffers by
+       distance, and sinks in the channels between the log buffers, the
+       histogram memory and the history banks were 120 to 480 um from their
+       driver but up to 1,524 um from it along the route. Five register clock
+       pins read up to 231.5 ps and 22 other tree pins up to 334 ps at the
+       typical corner, and a buffer at the far group of sinks left the long
+       wire in front of it.
+     - A clock repair stage after the route repair (``flow/clock_repair.tcl``)
+       puts a repeater halfway along the routed path of each slow group on
+       extracted parasitics, and a buffer at a slow clock port, in up to
+       three passes, then repairs setup and hold on the new arrivals.
+     - whole sign-off run of the base (``runs/signoff_base.rst``): ``clocks``
+       slew items of both modes; ``make own-clock`` (every tree pin at the
+       typical corner); runs fix4 and fix5 of ``runs/closure.rst``

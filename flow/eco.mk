@@ -3,7 +3,9 @@
 # flow/eco.tcl patches the start database and ORFS writes the final views.
 
 ECO_HOME := $(CURDIR)/build/eco
-ECO_CORES ?= 4
+# The same thread count as the base flow, so that make signoff rebuilds the
+# recorded ECO databases exactly
+ECO_CORES ?= $(NUM_CORES)
 ECO_PLATFORM_PATH := results/ihp-sg13g2/chalawan_lbt
 
 eco_results = $(ECO_HOME)/$(1)/$(ECO_PLATFORM_PATH)/$(1)
