@@ -40,20 +40,20 @@ chalawan_lbt-eco,bench_workload_records_both,19
 chalawan_lbt-eco,bench_workload_records_lte_laa,14
 chalawan_lbt-eco,bench_workload_records_nr_u,20
 chalawan_lbt-eco,bench_workload_syncs,79
-chalawan_lbt-eco,cell_area_um2,838530
+chalawan_lbt-eco,cell_area_um2,839621
 chalawan_lbt-eco,cells_moved_or_removed,0
 chalawan_lbt-eco,core_area_um2,3.21717e+06
 chalawan_lbt-eco,die_area_um2,3.29774e+06
 chalawan_lbt-eco,excepted_endpoints,18730
 chalawan_lbt-eco,exceptions,11
-chalawan_lbt-eco,hold_slack_ns,0.020083
+chalawan_lbt-eco,hold_slack_ns,0.010813
 chalawan_lbt-eco,max_delays_ns,7.5
 chalawan_lbt-eco,period_ns,7.5
-chalawan_lbt-eco,power_mw,54.8953
-chalawan_lbt-eco,setup_slack_ns,0.300587
+chalawan_lbt-eco,power_mw,55.3023
+chalawan_lbt-eco,setup_slack_ns,0.227464
 chalawan_lbt-eco,synth_cells,39456
 chalawan_lbt-eco,timed_endpoints,39189
-chalawan_lbt-eco,wire_length_um,2.61839e+06
+chalawan_lbt-eco,wire_length_um,2.62196e+06
 chalawan_lbt-eco2,bench_busy_latency_cycles,6
 chalawan_lbt-eco2,bench_histogram_clear_crossover_cycles,6
 chalawan_lbt-eco2,bench_irq_clear_cycle,7
@@ -69,17 +69,17 @@ chalawan_lbt-eco2,bench_workload_records_both,16
 chalawan_lbt-eco2,bench_workload_records_lte_laa,18
 chalawan_lbt-eco2,bench_workload_records_nr_u,19
 chalawan_lbt-eco2,bench_workload_syncs,76
-chalawan_lbt-eco2,cell_area_um2,837803
+chalawan_lbt-eco2,cell_area_um2,838893
 chalawan_lbt-eco2,cells_moved_or_removed,0
 chalawan_lbt-eco2,core_area_um2,3.21717e+06
 chalawan_lbt-eco2,die_area_um2,3.29774e+06
 chalawan_lbt-eco2,excepted_endpoints,18690
 chalawan_lbt-eco2,exceptions,11
-chalawan_lbt-eco2,hold_slack_ns,0.020391
+chalawan_lbt-eco2,hold_slack_ns,0.010211
 chalawan_lbt-eco2,max_delays_ns,7.5
 chalawan_lbt-eco2,period_ns,7.5
-chalawan_lbt-eco2,power_mw,54.8056
-chalawan_lbt-eco2,setup_slack_ns,0.343828
+chalawan_lbt-eco2,power_mw,55.2162
+chalawan_lbt-eco2,setup_slack_ns,0.253541
 chalawan_lbt-eco2,synth_cells,39491
 chalawan_lbt-eco2,timed_endpoints,39129
-chalawan_lbt-eco2,wire_length_um,2.61077e+06
+chalawan_lbt-eco2,wire_length_um,2.61417e+06
