@@ -178,7 +178,7 @@ without macros.
      - 0 (router and KLayout decks; LVS clean)
      - 837,687
      - 45,040
-     - closure.rst, signoff_base.rst
+     - closure.rst
    * - fix3: trunk splits and a second split round (taken back)
      - GDS, partial sign-off
      - -0.151
@@ -189,7 +189,7 @@ without macros.
      - not read
      - not read
      - closure.rst
-   * - ECO two on the base, whole sign-off run
+   * - ECO two on the fix1 base, whole sign-off run (replaced)
      - GDS, whole sign-off (eco2)
      - +0.344
      - 0
@@ -199,7 +199,7 @@ without macros.
      - not read
      - 45,046
      - signoff_eco.rst
-   * - ECO one on ECO two, whole sign-off run
+   * - ECO one on ECO two of fix1, whole sign-off run (replaced)
      - GDS, whole sign-off (eco)
      - +0.301
      - 0
@@ -209,3 +209,43 @@ without macros.
      - not read
      - 45,075
      - signoff_eco.rst
+   * - fix4: clock repeaters on the straight line, after fix1's route
+     - GDS, flow's extraction only
+     - +0.366 (flow)
+     - not read
+     - +0.026 (flow)
+     - 0
+     - not run
+     - not read
+     - not read
+     - closure.rst
+   * - fix5: clock repeaters along the routed path, after fix1's route
+     - GDS, whole sign-off (base), SIGNOFF PASS
+     - +0.252
+     - 0
+     - +0.012 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 838,777
+     - 45,096
+     - closure.rst, signoff_base.rst
+   * - ECO two on the fix5 base, record and release runs
+     - GDS, release run (eco2), SIGNOFF PASS
+     - +0.254
+     - 0
+     - +0.010 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 838,893
+     - not read
+     - signoff_eco.rst, release.rst
+   * - ECO one on ECO two of fix5, record and release runs
+     - GDS, release run (eco), SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.011 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 839,621
+     - not read
+     - signoff_eco.rst, release.rst

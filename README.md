@@ -21,26 +21,28 @@ north edge, the log buffers and the histogram macro in the south-east arm,
 the notch for the channelizer in the south-west, TopMetal1 supply straps
 over the whole L.
 
-**No revision is signed off.** The whole sign-off runs end in
-SIGNOFF OPEN for the base (28 checks pass), ECO two and ECO one (29 each),
-with `clocks` open in all three. What stays open is listed in `signoff/pending`: five
-register clock pins at 231.5 ps against 150 ps at the typical corner, and the
-own clock report's slews inside the clock tree. Setup, hold, slews at the
-macros, DRC, LVS, antennas and IR drop pass.
+**Release 1.0: all three revisions are signed off.** `signoff run --release`
+prints SIGNOFF PASS for the base (31 checks pass), ECO two (32) and ECO one
+(32), with nothing pending (`runs/release.rst`). The databases come from staged
+runs (run fix1's detailed routing, continued by the clock repair stage in run
+fix5), not yet from one uninterrupted `make signoff` of a clean checkout; that
+run is listed under Status.
 
 ## Base revision
 
-Figures come from the whole `signoff run --record` on the base database
-(run fix1 of `runs/closure.rst`, flow of commit 2e5fb3d, sign-off from
-commit fbf04b0, `runs/signoff_base.rst` in the same checkout), recorded in `runs/signoff.csv`,
-unless a row names another run. RTL frozen at e752e4e.
+Figures come from the whole `signoff run --record` on the base database of
+run fix5 (`runs/closure.rst`, `runs/signoff_base.rst`; flow of commit
+be193a2 on the routed database of commit 2e5fb3d, sign-off at commit
+0bb9414), recorded in `runs/signoff.csv` and compared again by the release
+run at commit 274c6ef, unless a row names another run. RTL frozen at e752e4e.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner with 5% OCV | 7.5 ns | +0.344 ns (worst `u_histogram.u_memory.rdata[27]` into the macro) | whole sign-off, base |
-| hold, every corner and mode | met | +0.020 ns at the fast corner | same |
-| shift mode, both clocks at 20 ns | met | setup +0.779 ns at the slow corner (scan-enable tree, bounded to 7.5 ns from the pin) | same |
-| port skew | 0.5 ns (func), 0.6 ns | 0.165 ns | same |
+| core clock, setup, slow corner with 5% OCV | 7.5 ns | +0.252 ns (worst `gen_bank[3].u_bank.u_macro/A_DOUT[30]` into `rdata[30]`) | whole sign-off, base |
+| hold, every corner and mode | met | +0.012 ns at the fast corner | same |
+| shift mode, both clocks at 20 ns | met | setup +0.792 ns at the slow corner (scan-enable tree, bounded to 7.5 ns from the pin) | same |
+| port skew | 0.5 ns (func), 0.6 ns | 0.179 ns | same |
+| clock-pin slew | 150 ps at typical | 96.6 ps at most; every pin of the tree under 123 ps (own clock report) | same; `make own-clock` |
 | busy-flag latency | at most 7 cycles | 6 cycles in every bench run | same (bench) |
 | sustained stream | 245.76 Msps at 92% fill | 245.76 Msps, no beat lost | same (bench `workload`) |
 | bench coverage | 90% of lines and branches | 100% lines, 99.2% branches | same |
@@ -49,55 +51,59 @@ unless a row names another run. RTL frozen at e752e4e.
 | macros | seven | 4 x 64x64, 2 x 256x64, 1 x 256x32 | synthesis |
 | outline | L, box 1.6:1, frozen at RTL freeze | 2,295.84 x 1,436.40 um, notch 1,148.16 x 718.20 um, die 3,297,745 um2 (goal met) | whole sign-off, base |
 | slew and capacitance | Liberty's limits | met, macro input pins included | same |
-| clock-pin slew | 150 ps at typical | **231.5 ps on 5 of 6,389 pins** (open) | same |
-| static IR drop | 3% per rail | 0.084% (1.01 mV) | same |
-| power | | 54.8 mW at the typical corner | same |
+| static IR drop | 3% per rail | 0.091% (1.1 mV) | same |
+| power | | 55.2 mW at the typical corner | same |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; TopMetal2 empty | same; `scripts/check_topmetal2.py` |
-| DRC, LVS, antenna | clean | clean: no marker of 862 KLayout rules; LVS passes with the kit's macros as black boxes; antenna clean | same |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views`, LEF and Liberty committed in `views/base`, equal to the rebuilt ones; port timing of the views within 1 ps (inputs) and 20 ps (outputs) of flat timing | same (`rebuilt`), `make views-check` |
+| DRC, LVS, antenna | clean | clean: no marker of 862 KLayout rules; LVS passes with the kit's macros as black boxes; antenna clean | same, and the release run |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views`, LEF and Liberty committed in `views/base`, equal to the rebuilt ones; port timing of the views within 1 ps (inputs) and 20 ps (outputs) of flat timing | release run (`rebuilt`), `make views-check` |
+| verdict | SIGNOFF PASS | SIGNOFF PASS (29 of 29 in the record run, 31 of 31 with lock and record in the release run) | `runs/release.rst` |
 
 ## ECO revisions
 
 Each change is a script on the routed database before it (`flow/eco.tcl`,
 `make eco2`, `make eco`), with its RTL, model, bench and document changes as
-patches in `eco/` that `make` applies to a copy (`doc/eco.rst`). Figures come
-from the whole `signoff run --record` of each configuration in the checkout of
-the base run, at commit 81fc55a (`runs/signoff_eco.rst`); targets not named
-here are as for the base.
+patches in `eco/` that `make` applies to a copy (`doc/eco.rst`). Both were
+made again on the fix5 base in its checkout at commit ab5bb2d. Figures come
+from each configuration's `signoff run --record` and its release run
+(`runs/signoff_eco.rst`, `runs/release.rst`); targets not named here are as
+for the base.
 
 | target | specification | ECO two (`chalawan_lbt-eco2`) | ECO one (`chalawan_lbt-eco`) |
 |---|---|---|---|
 | change | | sticky `LOG_OVERRUN` in `STATUS[3]`, W1C | burst ends after two windows below the low threshold, on top of ECO two |
 | placed instances moved or removed | at most 300 | 0 (6 cells added) | 0 (25 cells added) |
 | frozen pins, outline, clock tree, placement | unchanged but the new flops | passes | passes |
-| setup, hold | met | +0.344 ns, +0.020 ns | +0.301 ns, +0.020 ns |
+| setup, hold | met | +0.254 ns, +0.010 ns | +0.227 ns, +0.011 ns |
+| clock-pin slew | 150 ps at typical | 96.6 ps | 97.8 ps |
 | busy-flag latency | at most 7 cycles | 6 cycles | 6 cycles |
 | bench, coverage, mutants on the patched copy | pass, 90%, 26/30 and 14/20 | pass, 100% lines, 30/30, 20/20 | pass, 100% lines, 30/30, 20/20 |
-| clock-pin slew | 150 ps at typical | 231.5 ps on 5 pins (open) | 238.1 ps on 5 pins (open) |
-| DRC, LVS, IR drop | clean, 3% | clean, 0.084% | clean, 0.084% |
+| DRC, LVS, IR drop | clean, 3% | clean, 0.091% | clean, 0.091% |
+| own checks (scan flush, reset test, TopMetal2, clock report, views) | pass | pass | pass |
 | views | | `views/eco2`, equal to the rebuilt ones | `views/eco`, equal to the rebuilt ones |
-| verdict | SIGNOFF PASS | SIGNOFF OPEN (29 pass, `clocks` open) | SIGNOFF OPEN (29 pass, `clocks` open) |
+| verdict of the release run | SIGNOFF PASS | SIGNOFF PASS (32 checks) | SIGNOFF PASS (32 checks) |
 
 ## Status
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`),
-the review table (`doc/design_review.rst`, R1 to R30), the reference model,
+the review table (`doc/design_review.rst`, R1 to R31), the reference model,
 the full RTL at 16 taps (frozen), the self-checking testbench, the
 constraints by mode, the flow from RTL to a routed, filled GDS with the
 outline frozen as numbers, eight scan chains, clock trees within the fanout
-limit of 8, the power grid with the chip's TopMetal2 feed points, setup and
-hold at every corner in both modes, macro input slews, the shift mode's
-scan-enable tree, the hand-off views with their check, the ECO patches and
-the ECO script, and the integration notes (`doc/integration.rst`).
+limit of 8 and, after the clock repair stage, within 150 ps of slew at every
+pin, the power grid with the chip's TopMetal2 feed points, setup and hold at
+every corner in both modes, macro input slews, the shift mode's scan-enable
+tree, the hand-off views with their check, both ECOs with their views, and
+the integration notes (`doc/integration.rst`). Nothing is pending.
 
-Open, each in `signoff/pending`:
+Open or not yet shown:
 
-- five register clock pins at 231.5 ps at the typical corner, worst
-  `u_segmenter.record[47]`, which hangs on a trunk net beside a leaf buffer;
-  two different splitting schemes did not mend it (`runs/closure.rst`);
-- the own clock report, which holds every pin of the clock tree to 150 ps at
-  the typical corner, finds 27 pins over (the `clk_core` port, 21 buffer
-  inputs on long trunk nets and the five pins above).
+- One `make signoff` from a clean checkout of the release: started in a clean
+  clone of commit 274c6ef after the release runs, still running at this
+  commit; the release rests on the staged runs above.
+- Hold margins are small: +0.012 ns at the fast corner on the base (the
+  latest `clk_core` leaf, behind three clock repeaters), +0.010 and
+  +0.011 ns on the ECOs. The clock repair raised the `clk_core` skew at the
+  slow corner from 0.939 to 1.192 ns at sign-off.
 
 Noticed and not done: signoff's mutant draw with `--seed 3` fails its own
 reference run of `reset_core` and `reset_both` on the RTL as Yosys reads it
@@ -116,7 +122,7 @@ cause is not known.
 | `flow/` | the ORFS configuration, Tcl by stage, and the ECO script |
 | `eco/` | the patches of ECO two (`eco2`) and ECO one (`eco1`) |
 | `scripts/` | the project's own checks and the view generators |
-| `signoff/` | the sign-off configurations, the locked limits and the open items |
+| `signoff/` | the sign-off configurations and the locked limits |
 | `views/` | committed LEF and Liberty views of each revision (generated by `make views`) |
 | `doc/` | specification, interface, review table, ECO plan, integration notes |
 | `runs/` | run records, the runs table and the recorded sign-off figures |
