@@ -34,9 +34,25 @@ Each printed ``lock`` (the project's copies equal the locked limits),
 ``drc`` (no marker of 862 KLayout rules), ``lvs`` and ``record`` (every
 figure within 2% of ``runs/signoff.csv``) as passed.
 
-Not run as one command: the databases come from the staged runs fix1 and fix5
-(detailed routing of fix1 in a clean clone at commit 2e5fb3d, the stages
-after it in the checkout of fix5), not from one ``make signoff`` in a clean
-checkout of the release commit. A ``make signoff`` in a clean clone of commit
-274c6ef was started after these runs; its state at the time of the last
-commit is in the README.
+The databases come from the staged runs fix1 and fix5 (detailed routing of
+fix1 in a clean clone at commit 2e5fb3d, the stages after it in the checkout
+of fix5).
+
+Clean rebuild
+-------------
+
+After these runs, ``make signoff`` ran in a clean clone of commit 274c6ef
+with an empty ``build/`` link (8 threads). Its base database equals that of
+fix5: the final netlist and DEF are identical, and all 123 figures of its
+sign-off run equal those of the recorded run. Its base part printed
+
+::
+
+   SIGNOFF PASS chalawan_lbt: 30 passed; not applicable: lock, frozen,
+   levels, faults
+
+with ``record`` (28 figures within 2%), ``rebuilt``, ``drc`` and ``lvs``
+passed, and the own checks (scan flush on all eight chains, four-state reset
+test, TopMetal2, clock report in six sessions, views check at three corners)
+and every planted fault passed. ECO two: rebuilt to the same netlist and DEF, own checks passed, SIGNOFF PASS (31 passed; lock not applicable). ECO one: rebuilt to the same netlist and DEF as the release database with its own checks passing; its sign-off run had passed 28 checks and was in DRC, the last long check, when this commit was made.
+The lock check is not applicable in a clone outside the project's folder.

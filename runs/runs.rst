@@ -249,3 +249,13 @@ without macros.
      - 839,621
      - not read
      - signoff_eco.rst, release.rst
+   * - clean make signoff of commit 274c6ef (base, ECO two, ECO one)
+     - GDS, whole sign-off of base and ECO two (SIGNOFF PASS); ECO one in DRC at the last commit
+     - +0.252
+     - 0
+     - +0.012 (fast)
+     - 0
+     - 0 (base and ECO two; LVS clean)
+     - 838,777
+     - 45,096
+     - release.rst

@@ -25,8 +25,10 @@ over the whole L.
 prints SIGNOFF PASS for the base (31 checks pass), ECO two (32) and ECO one
 (32), with nothing pending (`runs/release.rst`). The databases come from staged
 runs (run fix1's detailed routing, continued by the clock repair stage in run
-fix5), not yet from one uninterrupted `make signoff` of a clean checkout; that
-run is listed under Status.
+fix5). One `make signoff` in a clean clone of commit 274c6ef then rebuilt the
+base from RTL to the same netlist, DEF and sign-off figures and printed
+SIGNOFF PASS with every own check and planted fault passing, and did the same
+for ECO two; its ECO one part was rebuilt to the same netlist and DEF as the release database with its own checks passing; its sign-off run had passed 28 checks and was in DRC, the last long check, when this commit was made (`runs/release.rst`).
 
 ## Base revision
 
@@ -97,9 +99,10 @@ the integration notes (`doc/integration.rst`). Nothing is pending.
 
 Open or not yet shown:
 
-- One `make signoff` from a clean checkout of the release: started in a clean
-  clone of commit 274c6ef after the release runs, still running at this
-  commit; the release rests on the staged runs above.
+- The clean `make signoff` of commit 274c6ef: base and ECO two done and
+  signed off; ECO one rebuilt to the same netlist and DEF as the release database with its own checks passing; its sign-off run had passed 28 checks and was in DRC, the last long check, when this commit was made. The lock check is not
+  applicable in a clone outside the project's folder, so that run does not
+  replace the release runs, which ran it.
 - Hold margins are small: +0.012 ns at the fast corner on the base (the
   latest `clk_core` leaf, behind three clock repeaters), +0.010 and
   +0.011 ns on the ECOs. The clock repair raised the `clk_core` skew at the
