@@ -54,5 +54,5 @@ sign-off run equal those of the recorded run. Its base part printed
 with ``record`` (28 figures within 2%), ``rebuilt``, ``drc`` and ``lvs``
 passed, and the own checks (scan flush on all eight chains, four-state reset
 test, TopMetal2, clock report in six sessions, views check at three corners)
-and every planted fault passed. ECO two: rebuilt to the same netlist and DEF, own checks passed, SIGNOFF PASS (31 passed; lock not applicable). ECO one: rebuilt to the same netlist and DEF as the release database with its own checks passing; its sign-off run had passed 28 checks and was in DRC, the last long check, when this commit was made.
+and every planted fault passed. ECO two: rebuilt to the same netlist and DEF, own checks passed, SIGNOFF PASS (31 passed; lock not applicable). ECO one: rebuilt to the same netlist and DEF as the release database with its own checks passing, SIGNOFF PASS (31 passed; lock not applicable).
 The lock check is not applicable in a clone outside the project's folder.

@@ -250,12 +250,12 @@ without macros.
      - not read
      - signoff_eco.rst, release.rst
    * - clean make signoff of commit 274c6ef (base, ECO two, ECO one)
-     - GDS, whole sign-off of base and ECO two (SIGNOFF PASS); ECO one in DRC at the last commit
+     - GDS, whole sign-off of base, ECO two and ECO one (SIGNOFF PASS each)
      - +0.252
      - 0
      - +0.012 (fast)
      - 0
-     - 0 (base and ECO two; LVS clean)
+     - 0 (all three; LVS clean)
      - 838,777
      - 45,096
      - release.rst

@@ -28,7 +28,7 @@ runs (run fix1's detailed routing, continued by the clock repair stage in run
 fix5). One `make signoff` in a clean clone of commit 274c6ef then rebuilt the
 base from RTL to the same netlist, DEF and sign-off figures and printed
 SIGNOFF PASS with every own check and planted fault passing, and did the same
-for ECO two; its ECO one part was rebuilt to the same netlist and DEF as the release database with its own checks passing; its sign-off run had passed 28 checks and was in DRC, the last long check, when this commit was made (`runs/release.rst`).
+for ECO two and ECO one, each SIGNOFF PASS (31 checks; lock not applicable in a clone) (`runs/release.rst`).
 
 ## Base revision
 
@@ -99,10 +99,10 @@ the integration notes (`doc/integration.rst`). Nothing is pending.
 
 Open or not yet shown:
 
-- The clean `make signoff` of commit 274c6ef: base and ECO two done and
-  signed off; ECO one rebuilt to the same netlist and DEF as the release database with its own checks passing; its sign-off run had passed 28 checks and was in DRC, the last long check, when this commit was made. The lock check is not
-  applicable in a clone outside the project's folder, so that run does not
-  replace the release runs, which ran it.
+- The clean `make signoff` of commit 274c6ef passed for all three
+  revisions, but the lock check is not applicable in a clone outside the
+  project's folder, so it stands beside the release runs, which ran it, and
+  does not replace them.
 - Hold margins are small: +0.012 ns at the fast corner on the base (the
   latest `clk_core` leaf, behind three clock repeaters), +0.010 and
   +0.011 ns on the ECOs. The clock repair raised the `clk_core` skew at the
