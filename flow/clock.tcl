@@ -120,6 +120,80 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 clock_probe "tree"
+
+# Leaf buffers sized to their loads
+# The tree builder drives nearly every net of the tree with sg13g2_buf_8. On
+# the 1.1 candidate (run r11e) its 1,918 sg13g2_buf_8 drew 10.85 mW of the
+# block's 56.21 mW at the typical corner with the workload's activity, and
+# 1,507 of them drive eight sinks or fewer; with sg13g2_buf_4 in their place
+# the same database read 53.39 mW on sign-off's parasitics and activity. Each
+# clk_core leaf buffer (one whose loads are all registers or macros) takes
+# sg13g2_buf_4 where the worst slew at its sinks stays within
+# CLOCK_LEAF_SIZE_SLEW at the slow corner on placement estimates, which leaves
+# room for the routes' detours under the leaf split at global route (0.18 ns,
+# grt_repair.tcl); the others keep sg13g2_buf_8. Branch balancing comes after,
+# on the sized leaves. Buffers that drive clock gates stay as built: sized
+# too, one gated branch came 0.06 ns later and balancing the rest up to it
+# took 778 delay buffers instead of 599 (runs/tree.rst).
+proc ::clock_leaf_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+# clk_reg's tree (85 registers at 50 MHz) stays as built: sized, its skew at
+# the tree rose from 0.043 to 0.125 ns against the 0.15 ns target.
+set clk_reg_insts [dict create]
+foreach pin [all_registers -clock clk_reg -clock_pins] {
+  dict set clk_reg_insts [[sta::sta_to_db_inst [$pin instance]] getName] 1
+}
+set sized 0
+set kept 0
+set worst_sized 0.0
+foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $name] && ![string match clkload* [$inst getName]]
+        || [string match sg13g2_slgcp_* $name] || [string match sg13g2_inv_* $name]
+        || [dict exists $clk_reg_insts [$inst getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set inst_name [[$driver getInst] getName]
+  replace_cell $inst_name sg13g2_buf_4
+  set slew [clock_leaf_net_slew $net]
+  if {$slew > $::env(CLOCK_LEAF_SIZE_SLEW)} {
+    replace_cell $inst_name sg13g2_buf_8
+    incr kept
+  } else {
+    incr sized
+    set worst_sized [expr {max($worst_sized, $slew)}]
+  }
+}
+utl::info FLW 965 [format "Leaf buffers: %d to sg13g2_buf_4 (worst sink slew %.3f ns at the slow corner), %d kept at sg13g2_buf_8 over %.3f ns." \
+  $sized $worst_sized $kept $::env(CLOCK_LEAF_SIZE_SLEW)]
+detailed_placement
+estimate_parasitics -placement
+clock_probe "tree sized"
+
 balance_clocks tree {
   detailed_placement
   estimate_parasitics -placement

@@ -16,6 +16,7 @@
 # again and extracted, further passes take what is left, and setup and hold
 # are repaired with small margins where the new arrivals need it.
 
+source $::env(FLOW_DIR)/corner_spef.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -90,9 +91,7 @@ proc ::clock_read_extracted {name} {
   set ::env(EXTRACT_DB) $routed
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -exit -threads 1 $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spefs $spef
 }
 
 # Worst slew at a pin at one corner
@@ -460,15 +459,15 @@ for {set pass 1} {$pass <= 3 && $::clock_over_count > 0} {incr pass} {
   clock_report_state "After clock repair pass $pass"
 }
 
-# The new arrivals on extracted parasitics, repaired with small margins (hold
-# keeps 0.08 ns, as after routing)
+# The new arrivals on extracted parasitics, repaired with the margins of the
+# route repair's second round (setup 0.18 ns, hold 0.08 ns)
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 utl::info FLW 930 [format "After the clock repair: setup %.3f ns, hold %.3f ns." $setup_slack $hold_slack]
-if {$setup_slack < 0.02 || $hold_slack < 0.07} {
+if {$setup_slack < 0.17 || $hold_slack < 0.07} {
   clock_snapshot
   global_route -start_incremental
-  repair_timing -setup_margin 0.03 -hold_margin 0.08 -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -setup_margin 0.18 -hold_margin 0.08 -repair_tns 100 -match_cell_footprint -verbose
   detailed_placement
   check_placement
   clock_reroute

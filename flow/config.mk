@@ -60,4 +60,5 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place.mk
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/place_checks.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.mk $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/clock_probe.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/set_rc.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/grt_repair.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/clock_probe.tcl $(FLOW_DIR)/clock_balance.tcl
-$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/extract.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/corner_spef.tcl $(FLOW_DIR)/route.mk
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/clock_repair.tcl $(FLOW_DIR)/corner_spef.tcl $(FLOW_DIR)/extract.tcl

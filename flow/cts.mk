@@ -30,6 +30,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # rule moved the mean arrival by 7 ps only (runs/tree.rst).
 export CLOCK_NDR ?= 0
 
+# Leaf buffers that drive sinks only are sized down to sg13g2_buf_4 where
+# their sinks' slew at the slow corner on placement estimates stays within
+# this (clock.tcl); the others keep sg13g2_buf_8.
+export CLOCK_LEAF_SIZE_SLEW ?= 0.10
+
 # Branch balancing (clock_balance.tcl): delay buffers for every branch more
 # than 60% of a buffer's delay ahead of its clock's latest leaf at the slow
 # corner, up to six in a row. The first pass takes 0.15 ns for an

@@ -27,7 +27,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(ECO_HOME)/$(1)/src/design.json \
 	NUM_CORES=$(ECO_CORES)
 
-ECO_SCRIPTS = $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/eco_slack.tcl $(CURDIR)/scripts/eco_patch.py
+ECO_SCRIPTS = $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/eco_slack.tcl $(CURDIR)/flow/corner_spef.tcl $(CURDIR)/scripts/eco_patch.py
 
 .PHONY: eco2 eco eco2-synth eco-synth
 

@@ -703,18 +703,18 @@ proc eco_slack {label} {
 }
 lassign [eco_slack routed] setup hold
 
-# Hold repair where the ECO's paths fail
+# Hold repair where the ECO's paths fail or come within 0.06 ns, against the
+# configurations' goal of at least +0.05 ns at sign-off (release 1.1)
 # Delay buffers go in only on the changed nets: every other net is held with
 # dont_touch, so that no start cell changes or moves. A setup miss is
 # reported, since repair would resize start cells.
-if {$hold < 0} {
+if {$hold < 0.06} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
-  }
+  source $::env(FLOW_DIR)/corner_spef.tcl
+  read_corner_spefs $::env(RESULTS_DIR)/6_eco_routed.spef
   global_route -start_incremental
   remove_fillers
   set held_nets {}
@@ -724,7 +724,7 @@ if {$hold < 0} {
       lappend held_nets $net
     }
   }
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.08 -verbose
   foreach net $held_nets {
     $net setDoNotTouch 0
   }

@@ -3,9 +3,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_routed.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_routed.spef
-}
+source $::env(FLOW_DIR)/corner_spef.tcl
+read_corner_spefs $::env(RESULTS_DIR)/6_eco_routed.spef
 
 set pins [open $::env(ECO_SLACK_PINS)]
 set names [split [string trim [read $pins]] \n]

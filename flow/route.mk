@@ -31,3 +31,7 @@ export CLOCK_LEAF_FIX ?= split
 # Clock-tree slew repaired at the typical corner on extracted parasitics:
 # repeaters on long clock wires, the changed nets routed again
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/clock_repair.tcl
+
+# Capacitance scale of each corner's copy of the extraction after routing
+# (corner_spef.tcl): as sign-off reads its slow and fast corners
+export EXTRACT_CAP_SCALE = slow 1.12 fast 0.88 typ 1

@@ -4,6 +4,7 @@
 # had 0.31 pF where 0.22 pF was coupling, with 4.5 ns slews and -2.2 ns of
 # setup at sign-off against -0.05 ns at global route.
 
+source $::env(FLOW_DIR)/corner_spef.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -79,9 +80,7 @@ proc ::read_extracted {name} {
   set ::env(EXTRACT_DB) $routed
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -exit -threads 1 $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spefs $spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators
@@ -166,7 +165,9 @@ utl::info FLW 913 "Buffered $inserted weak or macro drivers of long nets."
 
 # Repair
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
-repair_timing -setup_margin 0.05 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+# Setup keeps 0.2 ns here and 0.18 ns in the later rounds, against the
+# configurations' goal of at least +0.15 ns at sign-off (release 1.1).
+repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
 detailed_placement
 check_placement
 
@@ -178,15 +179,16 @@ reroute_changed
 # -0.124 ns of setup and -0.030 ns of hold at the fast corner after that. The routed result is extracted
 # again and whatever misses is repaired, touching few nets. Sign-off of 1.0
 # read +0.012 ns of hold where this stage had left 0.03 ns of margin, so hold
-# keeps 0.08 ns here.
+# keeps 0.08 ns here, and setup 0.18 ns for the goal of +0.15 ns. Each
+# corner reads the extraction as sign-off does (corner_spef.tcl).
 read_extracted 5_2_route_second
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 utl::info FLW 916 [format "After the first repair: setup %.3f ns, hold %.3f ns." $setup_slack $hold_slack]
-if {$setup_slack < 0.02 || $hold_slack < 0.07} {
+if {$setup_slack < 0.17 || $hold_slack < 0.07} {
   snapshot_layout
   global_route -start_incremental
-  repair_timing -setup_margin 0.03 -hold_margin 0.08 -repair_tns 100 -match_cell_footprint -verbose
+  repair_timing -setup_margin 0.18 -hold_margin 0.08 -repair_tns 100 -match_cell_footprint -verbose
   detailed_placement
   check_placement
   reroute_changed
