@@ -21,3 +21,14 @@ source constraints/chalawan_lbt.sdc
 set_input_delay 0.0 -clock clk_core [get_ports {scan_en test_mode}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# Lockup latch of scan chain 0, once the scan stitch has placed it
+# As in the functional mode: its path into clk_core only matters in shift,
+# where both clocks run at 20 ns in phase and the latch gives it half a
+# period of hold. Timed at the functional periods, the hold repair put 2.9 ns
+# of delay cells on it and its setup then failed (run r11f).
+set lockup [get_cells -quiet scan_lockup_0]
+if {[llength $lockup] > 0} {
+  set_max_delay 7.5 -ignore_clock_latency -from $lockup -to [get_clocks clk_core]
+  set_false_path -hold -from $lockup -to [get_clocks clk_core]
+}
