@@ -12,19 +12,19 @@ chalawan_lbt,bench_workload_records_both,16
 chalawan_lbt,bench_workload_records_lte_laa,18
 chalawan_lbt,bench_workload_records_nr_u,19
 chalawan_lbt,bench_workload_syncs,76
-chalawan_lbt,cell_area_um2,808030
+chalawan_lbt,cell_area_um2,803043
 chalawan_lbt,core_area_um2,3.21717e+06
 chalawan_lbt,die_area_um2,3.29774e+06
-chalawan_lbt,excepted_endpoints,18702
-chalawan_lbt,exceptions,11
-chalawan_lbt,hold_slack_ns,0.053762
+chalawan_lbt,excepted_endpoints,18684
+chalawan_lbt,exceptions,13
+chalawan_lbt,hold_slack_ns,0.076214
 chalawan_lbt,max_delays_ns,7.5
 chalawan_lbt,period_ns,7.5
-chalawan_lbt,power_mw,56.211
-chalawan_lbt,setup_slack_ns,-0.216039
+chalawan_lbt,power_mw,55.0011
+chalawan_lbt,setup_slack_ns,0.254723
 chalawan_lbt,synth_cells,39552
-chalawan_lbt,timed_endpoints,39130
-chalawan_lbt,wire_length_um,2.63713e+06
+chalawan_lbt,timed_endpoints,39120
+chalawan_lbt,wire_length_um,2.63753e+06
 chalawan_lbt-eco,bench_busy_latency_cycles,6
 chalawan_lbt-eco,bench_histogram_clear_crossover_cycles,6
 chalawan_lbt-eco,bench_irq_clear_cycle,7
@@ -40,20 +40,20 @@ chalawan_lbt-eco,bench_workload_records_both,19
 chalawan_lbt-eco,bench_workload_records_lte_laa,14
 chalawan_lbt-eco,bench_workload_records_nr_u,20
 chalawan_lbt-eco,bench_workload_syncs,79
-chalawan_lbt-eco,cell_area_um2,808852
+chalawan_lbt-eco,cell_area_um2,805283
 chalawan_lbt-eco,cells_moved_or_removed,0
 chalawan_lbt-eco,core_area_um2,3.21717e+06
 chalawan_lbt-eco,die_area_um2,3.29774e+06
-chalawan_lbt-eco,excepted_endpoints,18738
-chalawan_lbt-eco,exceptions,11
-chalawan_lbt-eco,hold_slack_ns,0.051241
+chalawan_lbt-eco,excepted_endpoints,18748
+chalawan_lbt-eco,exceptions,13
+chalawan_lbt-eco,hold_slack_ns,0.080298
 chalawan_lbt-eco,max_delays_ns,7.5
 chalawan_lbt-eco,period_ns,7.5
-chalawan_lbt-eco,power_mw,56.2981
-chalawan_lbt-eco,setup_slack_ns,-0.21604
+chalawan_lbt-eco,power_mw,55.1874
+chalawan_lbt-eco,setup_slack_ns,0.18633
 chalawan_lbt-eco,synth_cells,39456
-chalawan_lbt-eco,timed_endpoints,39193
-chalawan_lbt-eco,wire_length_um,2.64576e+06
+chalawan_lbt-eco,timed_endpoints,39197
+chalawan_lbt-eco,wire_length_um,2.64412e+06
 chalawan_lbt-eco2,bench_busy_latency_cycles,6
 chalawan_lbt-eco2,bench_histogram_clear_crossover_cycles,6
 chalawan_lbt-eco2,bench_irq_clear_cycle,7
@@ -69,17 +69,17 @@ chalawan_lbt-eco2,bench_workload_records_both,16
 chalawan_lbt-eco2,bench_workload_records_lte_laa,18
 chalawan_lbt-eco2,bench_workload_records_nr_u,19
 chalawan_lbt-eco2,bench_workload_syncs,76
-chalawan_lbt-eco2,cell_area_um2,808146
+chalawan_lbt-eco2,cell_area_um2,804578
 chalawan_lbt-eco2,cells_moved_or_removed,0
 chalawan_lbt-eco2,core_area_um2,3.21717e+06
 chalawan_lbt-eco2,die_area_um2,3.29774e+06
-chalawan_lbt-eco2,excepted_endpoints,18706
-chalawan_lbt-eco2,exceptions,11
-chalawan_lbt-eco2,hold_slack_ns,0.053753
+chalawan_lbt-eco2,excepted_endpoints,18716
+chalawan_lbt-eco2,exceptions,13
+chalawan_lbt-eco2,hold_slack_ns,0.083384
 chalawan_lbt-eco2,max_delays_ns,7.5
 chalawan_lbt-eco2,period_ns,7.5
-chalawan_lbt-eco2,power_mw,56.2188
-chalawan_lbt-eco2,setup_slack_ns,-0.216039
+chalawan_lbt-eco2,power_mw,55.106
+chalawan_lbt-eco2,setup_slack_ns,0.216584
 chalawan_lbt-eco2,synth_cells,39491
-chalawan_lbt-eco2,timed_endpoints,39137
-chalawan_lbt-eco2,wire_length_um,2.63836e+06
+chalawan_lbt-eco2,timed_endpoints,39141
+chalawan_lbt-eco2,wire_length_um,2.63653e+06

@@ -217,3 +217,152 @@ Clock wires of 1.0 (left, ``routed_clock_1_0.png``) and of the candidate
 
 .. image:: routed_clock.png
    :width: 49%
+
+Leaf sizing and sign-off's parasitics, runs r11f and r11g
+---------------------------------------------------------
+
+Two findings on the candidate r11e decided the next runs. Its one setup miss
+was the flow's parasitics, not its repair: sign-off extracts once with the
+kit's rules and reads the slow corner with every capacitance 12% over
+nominal and the fast corner 12% under (``C_UNIT`` 1.12 and 0.88 pF in its
+SPEF files), where the flow's repairs after routing read the nominal
+extraction at every corner. On the r11e database the same timer read
+-0.216 ns with sign-off's slow SPEF and +0.108 ns with the nominal one; only
+3 endpoints lie under +0.2 ns with sign-off's. And its power was the tree's
+buffers: sign-off's per-instance table put 10.85 mW of the 56.21 mW on the
+1,918 ``sg13g2_buf_8`` of the trees, 1,507 of which drive eight sinks or
+fewer. With ``sg13g2_buf_4`` in place of those 1,507 (``replace_cell`` in a
+session with sign-off's parasitics and activity) the database read 53.39 mW,
+with the worst sink slew at the typical corner 181 ps at one leaf and 23
+leaves over 100 ps.
+
+The flow of commit 5d00c8e therefore
+
+- sizes each ``clk_core`` leaf buffer (one whose loads are all registers or
+  macro clock pins) to ``sg13g2_buf_4`` where the worst slew at its sinks stays
+  within 0.10 ns at the slow corner on placement estimates, before branch
+  balancing (``flow/clock.tcl``, ``CLOCK_LEAF_SIZE_SLEW``);
+- reads, in every repair after routing and in the ECO's slack and hold
+  repair, a copy of the extraction for each corner whose unit of
+  capacitance carries sign-off's scale (``flow/corner_spef.tcl``,
+  ``EXTRACT_CAP_SCALE``);
+- repairs setup after routing with 0.2 ns of margin, and 0.18 ns in the later
+  rounds, for the goal of +0.15 ns; the ECO repairs hold below 0.06 ns with
+  0.08 ns of margin.
+
+Tree-stage trials on the r11e placement (``clk_core``, slow corner, placement
+estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - leaf buffers sized / kept
+     - skew before / after balancing (ns)
+     - balancing buffers
+     - hold buffers at the tree
+   * - r11e
+     - no sizing
+     - 
+     - 0.350 / 0.157
+     - 581
+     - 821
+   * - H
+     - every leaf, ``clk_reg`` too
+     - 781 / 99
+     - 0.392 / 0.209 (``clk_reg`` 0.043 to 0.125)
+     - 599
+     - 539
+   * - I
+     - as H, buffers that drive clock gates too, ``clk_reg`` left out
+     - 791 / 101
+     - 0.453 / stopped after 778
+     - 778 by pass 3
+     - 
+   * - r11f
+     - ``clk_core`` leaves only (the flow of 5d00c8e)
+     - 777 / 98
+     - 0.392 / 0.209 (``clk_reg`` 0.043)
+     - 592
+     - 513
+
+Sizing the buffers that drive clock gates put one gated branch 0.06 ns
+later, and balancing the rest up to it cost more buffers than the sizing
+saved, so those buffers and ``clk_reg``'s keep ``sg13g2_buf_8``. Global route
+of H split 11 leaves and read 0.516 ns of ``clk_core`` skew (r11e: 8 and
+0.478).
+
+Run r11f (build folder started empty at commit 5d00c8e, 8 threads) then
+split 12 leaves at global route (0.546 ns of skew there), 19 on extracted
+parasitics after routing, and its clock repair placed repeaters for 61 tree
+pins over 125 ps. It read +0.217 ns of setup, +0.083 ns of hold and
+55.10 mW at sign-off, but one path missed: the lockup latch of chain 0
+(``clk_reg``) into the scan input of the first ``clk_core`` flop of that
+chain, -0.022 ns at the slow corner. The functional mode timed that path at
+the functional periods (a falling ``clk_reg`` edge 2.5 ns before a
+``clk_core`` edge for setup, at the same instant for hold), and the hold
+repair had put 2.9 ns of delay cells on it. The path carries data only in
+shift, where the shift mode times it with both clocks at 20 ns in phase.
+Commit 812dcc7 gives it the bound of the other crossings in the functional
+mode and the flow (7.5 ns, no hold check; the comment in
+``constraints/chalawan_lbt_func.sdc`` gives the reason), after which the same
+database read +0.217 ns. Run r11g is the build of that commit.
+
+Run r11g
+~~~~~~~~
+
+``make gds`` ran at commit 812dcc7 with 8 threads in an empty build folder
+(``WORK_HOME`` on the command line, since run r11f's sign-off still used the
+``build/`` link); ``make views``, the own checks,
+``make eco2``, ``make eco`` and the sign-off runs then ran in this folder
+with ``build/`` linked to it. The tree stage sized 777 leaf buffers to
+``sg13g2_buf_4`` (98 kept), balanced ``clk_core`` to 0.209 ns with 592 delay
+buffers and repaired hold with 512 buffers (r11e: 821). Global route split 11
+leaves and read 0.562 ns. After detailed routing the route repair split 19
+leaves, and the clock repair found 53 tree pins over 125 ps at the typical
+corner (worst 377.6 ps at a balancing buffer fed round a macro); it buffered
+the ``clk_core`` port, resized 2 drivers and placed 47 repeaters, leaving
+none over (worst 123.0 ps). The guard still changed far more nets than the
+plan hoped.
+
+``make own-clock`` on the final database (extracted parasitics, one corner a
+session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` mean insertion (ns)
+     - ``clk_core`` skew (ns): r11g, r11e, 1.0
+     - ``clk_reg`` skew (ns): r11g, 1.0
+   * - slow
+     - 2.116
+     - 1.012, 0.883, 1.140
+     - 0.034, 0.216
+   * - typical
+     - 1.364
+     - 0.662, 0.600, 0.742
+     - 0.025, 0.144
+   * - fast
+     - 0.936
+     - 0.468, 0.425, 0.519
+     - 0.019, 0.099
+
+The latest register is again ``u_matched_filter.gen_bank[3].u_slice.partial[1]``
+(2.921 ns at the slow corner), behind the combine gate of bank 3's slice,
+three repeaters of the clock repair, a split of the route repair and a split
+of global route; the earliest is a free register of the energy detector
+(1.909 ns). The leaves sized for power are slower and vary more with their
+load, which left 0.05 ns more at the tree and 0.08 ns more at global route
+than r11e; the crossing of bank 3 is unchanged and remains the cause of the
+miss.
+
+Cell counts by ``scripts/clock_report.tcl``: 627 tie cells, 1,348 hold
+buffers (1.0: 1,272; r11e: 1,319), 2,019 clock buffers and 592 balancing
+buffers, 136 clock gates. Counted in the stage databases, the hold buffers
+were 862 after the tree stage (its repair reported 513 insertions), 1,027
+after global route, 1,401 after routing and 1,423 after the clock repair in
+r11f, so most of those past the tree come from the repairs after routing,
+which now read the fast corner's extraction at 0.88 of nominal and keep
+0.1 ns of hold margin.

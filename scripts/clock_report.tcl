@@ -177,9 +177,9 @@ if {[info exists ::env(CLOCK_DOWNSIZE)] && $::env(CLOCK_DOWNSIZE) ne ""} {
 # Mean register arrival and sink skew (ns) of the frozen tree, by corner and
 # clock. The chip balances its clocks against the means.
 set published {
-  slow {clk_core {2.107 0.883} clk_reg {0.579 0.045}}
-  typ {clk_core {1.360 0.600} clk_reg {0.372 0.029}}
-  fast {clk_core {0.935 0.425} clk_reg {0.248 0.020}}
+  slow {clk_core {2.116 1.012} clk_reg {0.575 0.034}}
+  typ {clk_core {1.364 0.662} clk_reg {0.369 0.025}}
+  fast {clk_core {0.936 0.468} clk_reg {0.247 0.019}}
 }
 set tolerance 0.050
 
