@@ -69,17 +69,17 @@ chalawan_lbt-eco2,bench_workload_records_both,16
 chalawan_lbt-eco2,bench_workload_records_lte_laa,18
 chalawan_lbt-eco2,bench_workload_records_nr_u,19
 chalawan_lbt-eco2,bench_workload_syncs,76
-chalawan_lbt-eco2,cell_area_um2,804578
+chalawan_lbt-eco2,cell_area_um2,803159
 chalawan_lbt-eco2,cells_moved_or_removed,0
 chalawan_lbt-eco2,core_area_um2,3.21717e+06
 chalawan_lbt-eco2,die_area_um2,3.29774e+06
-chalawan_lbt-eco2,excepted_endpoints,18716
+chalawan_lbt-eco2,excepted_endpoints,18688
 chalawan_lbt-eco2,exceptions,13
-chalawan_lbt-eco2,hold_slack_ns,0.083384
+chalawan_lbt-eco2,hold_slack_ns,0.076214
 chalawan_lbt-eco2,max_delays_ns,7.5
 chalawan_lbt-eco2,period_ns,7.5
-chalawan_lbt-eco2,power_mw,55.106
-chalawan_lbt-eco2,setup_slack_ns,0.216584
+chalawan_lbt-eco2,power_mw,55.0092
+chalawan_lbt-eco2,setup_slack_ns,0.254723
 chalawan_lbt-eco2,synth_cells,39491
-chalawan_lbt-eco2,timed_endpoints,39141
-chalawan_lbt-eco2,wire_length_um,2.63653e+06
+chalawan_lbt-eco2,timed_endpoints,39127
+chalawan_lbt-eco2,wire_length_um,2.63882e+06
