@@ -224,7 +224,7 @@ insertion delay within 50 ps of them. The timing models also carry the
 insertion delay of each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``).
 
-.. list-table:: Clock tree (ns), release 1.1 candidate (run r11e), and change from 1.0
+.. list-table:: Clock tree (ns), release 1.1 (run r11g), and change from 1.0
    :header-rows: 1
 
    * - corner
@@ -233,25 +233,24 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
      - ``clk_reg`` mean insertion
      - ``clk_reg`` skew
    * - slow, 1.08 V, 125 C
-     - 2.107 (-0.068)
-     - 0.883 (-0.257)
-     - 0.579 (-0.310)
-     - 0.045 (-0.171)
+     - 2.116 (-0.059)
+     - 1.012 (-0.128)
+     - 0.575 (-0.314)
+     - 0.034 (-0.182)
    * - typical, 1.2 V, 25 C
-     - 1.360 (-0.036)
-     - 0.600 (-0.142)
-     - 0.372 (-0.196)
-     - 0.029 (-0.115)
+     - 1.364 (-0.032)
+     - 0.662 (-0.080)
+     - 0.369 (-0.199)
+     - 0.025 (-0.119)
    * - fast, 1.32 V, -40 C
-     - 0.935 (-0.024)
-     - 0.425 (-0.094)
-     - 0.248 (-0.137)
-     - 0.020 (-0.079)
+     - 0.936 (-0.023)
+     - 0.468 (-0.051)
+     - 0.247 (-0.138)
+     - 0.019 (-0.080)
 
 Against release 1.0 the ``clk_reg`` insertion fell by 0.14 to 0.31 ns and the
-``clk_core`` insertion by 24 to 68 ps, so a top level balanced to the figures
-of 1.0 must be balanced again to these, which are those of the candidate
-database and become the release's only with it.
+``clk_core`` insertion by 23 to 59 ps, so a top level balanced to the figures
+of 1.0 must be balanced again to these.
 
 Both resets are active low and asserted asynchronously. Each must stay low for
 at least 60 ns (three ``clk_reg`` periods) with both clocks running, and they
@@ -389,7 +388,11 @@ their lengths. On the routed base database the chains are:
 Chain 0 begins with the ``clk_reg`` flops and passes to its ``clk_core``
 flops through the lockup latch ``scan_lockup_0`` (``sg13g2_dllrq_1``), which
 adds no shift cycle. This is why ``scan_in[0]`` is timed against ``clk_reg``
-and the other scan inputs against ``clk_core``.
+and the other scan inputs against ``clk_core``. The latch's path into
+``clk_core`` carries data only in shift, where both clocks run at 20 ns in
+phase; the functional constraints (and the flow's) give it the bound of the
+other crossings, 7.5 ns without a hold check, since at the functional periods
+the timer pairs edges that the shift never uses.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
 at 1, runs both clocks at 20 ns in phase, and changes ``scan_in`` within the

@@ -434,8 +434,12 @@ The plan is as follows.
      - At most 8 sinks (the Liberty fanout limit), and any clock net over
        8 loads is split by location. Each buffer that drives only sinks sits
        by them, so that only its input wire can take a detour, which delays
-       all its sinks alike. The lockup latch of chain 0 sits by the last
-       ``clk_reg`` flop of that chain and hangs on the same leaf.
+       all its sinks alike. A ``clk_core`` leaf buffer that drives only
+       registers and macro clock pins is an ``sg13g2_buf_4`` where its sinks'
+       slew at the slow corner on placement estimates stays within 0.10 ns,
+       else an ``sg13g2_buf_8``; buffers that drive clock gates, and
+       ``clk_reg``'s, are ``sg13g2_buf_8``. The lockup latch of chain 0 sits
+       by the last ``clk_reg`` flop of that chain and hangs on the same leaf.
    * - balancing
      - Every branch of a clock is balanced against the latest leaf of that
        clock at the slow corner, after the tree builder, on placement
@@ -458,18 +462,20 @@ The plan is as follows.
      - Leaves over 0.18 ns of slew at the slow corner on the global routes,
        and over the limit on extracted parasitics after routing, are split.
        The clock repair stage stays as a guard against wires over the slew
-       limit; the run record counts the nets it changed.
+       limit; the run record counts the nets it changed. Every repair after
+       routing reads the slow corner's extraction with its capacitance
+       scaled by 1.12 and the fast corner's by 0.88, as sign-off does.
 
 The targets are a ``clk_core`` skew of at most 0.40 ns at the slow corner on
 the final extracted database and a ``clk_reg`` skew of at most 0.15 ns, with
 the mean insertion of ``clk_core`` near 2.2 ns at the slow corner. The
-figures below are those of the routed base design of run r11e with the flow's
-extracted parasitics (``runs/tree.rst``). ``clk_reg`` meets its target.
-``clk_core`` does not: its tree left the stage at 0.157 ns, but the registers
-of bank 3's slices lie on both sides of the bank, so branches of those gated
-subtrees cross the bank twice through the channel at its west end, and the
-latest register sits 0.7 ns behind the median. That miss is on the pending
-list. Because the tree is frozen with the netlist, the ECO revisions
+figures below are those of the routed base design of release 1.1 (run r11g)
+with the flow's extracted parasitics (``runs/tree.rst``). ``clk_reg`` meets
+its target. ``clk_core`` does not: its tree left the stage at 0.209 ns, but
+the registers of bank 3's slices lie on both sides of the bank, so branches
+of those gated subtrees cross the bank twice through the channel at its west
+end, and the latest register sits 0.8 ns behind the mean. That miss is on
+the pending list. Because the tree is frozen with the netlist, the ECO revisions
 keep them. Skew is the latest minus the earliest arrival over every register
 and macro clock pin of the clock. The functional and shift modes give the same
 figures.
@@ -483,20 +489,20 @@ figures.
      - ``clk_reg`` insertion
      - ``clk_reg`` skew
    * - slow, 1.08 V, 125 C
-     - 2.107
-     - 0.883
-     - 0.579
-     - 0.045
+     - 2.116
+     - 1.012
+     - 0.575
+     - 0.034
    * - typical, 1.2 V, 25 C
-     - 1.360
-     - 0.600
-     - 0.372
-     - 0.029
+     - 1.364
+     - 0.662
+     - 0.369
+     - 0.025
    * - fast, 1.32 V, -40 C
-     - 0.935
-     - 0.425
-     - 0.248
-     - 0.020
+     - 0.936
+     - 0.468
+     - 0.247
+     - 0.019
 
 The insertion delay must stay within 50 ps of the table at every corner.
 Sign-off counts the port budgets from the measured mean and cannot see the

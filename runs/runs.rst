@@ -290,3 +290,25 @@ without macros.
      - 808,852
      - 41,364
      - signoff_r11e.rst
+   * - r11f, release 1.1 flow of 5d00c8e (leaf sizing, sign-off's corner
+       parasitics in the repairs, ``runs/tree.rst``)
+     - GDS, whole sign-off of base and ECO two with the constraints of
+       812dcc7 (SIGNOFF FAIL on views not committed and pending rows only)
+     - -0.022 with its own constraints (+0.217 with those of 812dcc7)
+     - -0.022
+     - +0.083 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 804,461
+     - 41,489
+     - tree.rst
+   * - r11g, release 1.1 (flow of 812dcc7), record run
+     - GDS, whole sign-off of base, SIGNOFF PASS
+     - +0.255
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 803,043
+     - 41,410
+     - tree.rst, signoff_r11g.rst

@@ -296,18 +296,21 @@ of H split 11 leaves and read 0.516 ns of ``clk_core`` skew (r11e: 8 and
 Run r11f (build folder started empty at commit 5d00c8e, 8 threads) then
 split 12 leaves at global route (0.546 ns of skew there), 19 on extracted
 parasitics after routing, and its clock repair placed repeaters for 61 tree
-pins over 125 ps. It read +0.217 ns of setup, +0.083 ns of hold and
-55.10 mW at sign-off, but one path missed: the lockup latch of chain 0
-(``clk_reg``) into the scan input of the first ``clk_core`` flop of that
-chain, -0.022 ns at the slow corner. The functional mode timed that path at
+pins over 125 ps. Its flow timing after the clock repair, and a session with
+sign-off's slow-corner parasitics and the same constraints, read one path at
+-0.022 ns: the lockup latch of chain 0 (``clk_reg``) into the scan input of
+the first ``clk_core`` flop of that chain. The functional mode timed that path at
 the functional periods (a falling ``clk_reg`` edge 2.5 ns before a
 ``clk_core`` edge for setup, at the same instant for hold), and the hold
 repair had put 2.9 ns of delay cells on it. The path carries data only in
 shift, where the shift mode times it with both clocks at 20 ns in phase.
 Commit 812dcc7 gives it the bound of the other crossings in the functional
 mode and the flow (7.5 ns, no hold check; the comment in
-``constraints/chalawan_lbt_func.sdc`` gives the reason), after which the same
-database read +0.217 ns. Run r11g is the build of that commit.
+``constraints/chalawan_lbt_func.sdc`` gives the reason). r11f's sign-off
+runs started after that change and read its database with the new
+constraints: +0.217 ns of setup, +0.083 ns of hold and 55.10 mW, failing
+only on views not yet committed and pending rows that no longer failed. Run
+r11g is the build of that commit.
 
 Run r11g
 ~~~~~~~~
