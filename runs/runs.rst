@@ -302,8 +302,8 @@ without macros.
      - 804,461
      - 41,489
      - tree.rst
-   * - r11g, release 1.1 (flow of 812dcc7), record run
-     - GDS, whole sign-off of base, SIGNOFF PASS
+   * - r11g, release 1.1 (flow of 812dcc7), record and release runs
+     - GDS, whole sign-off of base, SIGNOFF PASS in both
      - +0.255
      - 0
      - +0.076 (fast)
@@ -312,3 +312,23 @@ without macros.
      - 803,043
      - 41,410
      - tree.rst, signoff_r11g.rst
+   * - ECO two on r11g, record and release runs
+     - GDS, whole sign-off (eco2), SIGNOFF PASS in both
+     - +0.255
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 803,159
+     - 41,416
+     - signoff_r11g.rst
+   * - ECO one on ECO two of r11g, record run
+     - GDS, whole sign-off (eco), SIGNOFF FAIL on the setup goal only
+     - +0.118
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 803,886
+     - 41,445
+     - signoff_r11g.rst

@@ -16,21 +16,22 @@ windows).
 
 ![Routed base design](runs/routed.png)
 
-The routed base block of the 1.1 candidate (run r11e; `runs/routed_1_0.png` is
+The routed base block of release 1.1 (run r11g; `runs/routed_1_0.png` is
 release 1.0): four history banks in face-to-face pairs along the
 north edge, the log buffers and the histogram macro in the south-east arm,
 the notch for the channelizer in the south-west, TopMetal1 supply straps
 over the whole L.
 
-**Release 1.1 is not made yet.** Release 1.0 (commit 4c5cb6d) is the signed-off
-release. The 1.1 job (a tree built to its skew, shared tie cells, margin, area
-and power) has a candidate database from run r11e at commit 5af7d96, whose
-figures stand in the tables below beside those of 1.0. Its sign-off verdicts
-are in the table below: the base fails on one setup endpoint and its power
-goal. The release itself needs one `make signoff` in this folder
-with an emptied `build/` link at the commit that carries the candidate's
-views and recorded figures, and `signoff run --release` on each revision;
-neither has run (see Status).
+**Release 1.1 is signed off for the base and ECO two; ECO one is open.**
+Release 1.0 (commit 4c5cb6d) stays the signed-off release of ECO one. The
+1.1 job (a tree built to its skew, shared tie cells, margin, area and power)
+was built by run r11g at commit 812dcc7 from an empty build folder; its views
+and recorded figures are committed (commits 6aaef32 to 347d4d8). `signoff
+run --release` printed SIGNOFF PASS for the base (31 checks) and ECO two (32
+checks). ECO one, derived again with the existing script and patches, passes
+every check but its setup goal: +0.118 ns against +0.150 (`signoff/pending`,
+`runs/signoff_r11g.rst`). The targets table below says which 1.1 targets are
+met; skew, tie cells and hold buffers are missed and listed.
 
 ### Release history
 
@@ -45,48 +46,54 @@ neither has run (see Status).
   The timing-model writer keeps those groups in a map keyed by clock-edge
   pointers, so their order can change from run to run. 1.0 is still rebuilt
   by `make signoff` at its commit, with that chance of a `rebuilt` failure.
-- 1.1 candidate, run r11e at commit 5af7d96: the view generator now writes
-  pins, buses and each pin's timing and power groups in a fixed order
-  (`scripts/views_lib_order.tcl`), and `make views-order-selftest` brings
-  shuffled copies of every committed view back to that order and keeps every
-  changed value. The LEF and the three Liberty views of the candidate's base,
-  generated a second time in a session and folder of their own from the same
-  database, are byte-identical to the first (`make views` with its own
-  `VIEWS_OUT`).
+- 1.1 candidate, run r11e at commit 5af7d96: tree built to its skew, tie
+  cells shared, views written in a fixed order (`scripts/views_lib_order.tcl`;
+  `make views-order-selftest` brings shuffled copies of every committed view
+  back to that order and keeps every changed value; the candidate's base
+  views generated twice in separate sessions and folders were
+  byte-identical). SIGNOFF FAIL in all three revisions on one setup endpoint
+  (-0.216 ns) and the power goal (56.21 mW) (`runs/signoff_r11e.rst`).
+- 1.1, run r11g at commit 812dcc7 (figures and views committed at
+  commits 6aaef32 to 347d4d8): clock leaves sized for power, the repairs after routing
+  on sign-off's corner parasitics, the lockup latch's path bounded as a
+  crossing in the functional mode (`runs/tree.rst`, `runs/signoff_r11g.rst`).
+  Release runs: base and ECO two SIGNOFF PASS; ECO one
+  SIGNOFF FAIL on its setup goal only (31 checks passed, the lock and the record among them) (`runs/signoff_r11g.rst`).
 
 ### Targets of 1.1
 
-Measured on the candidate (run r11e, `runs/tree.rst`). Skew and insertion
-come from `make own-clock` (`scripts/clock_report.tcl`, extracted
-parasitics, one corner a session), the rest from the whole sign-off runs
-with `--record`, and the counts from the clock report's cell line, which
-counts the same way on the rebuilt 1.0 database.
+Measured on release 1.1 (run r11g, `runs/tree.rst`, `runs/signoff_r11g.rst`).
+Skew and insertion come from `make own-clock` (`scripts/clock_report.tcl`,
+extracted parasitics, one corner a session), the rest from the whole
+sign-off runs with `--record`, and the counts from the clock report's cell
+line, which counts the same way on the rebuilt 1.0 database.
 
-| item | 1.0 | 1.1 target | 1.1 candidate (r11e) | met |
+| item | 1.0 | 1.1 target | 1.1 (r11g) | met |
 |---|---|---|---|---|
-| `clk_core` skew, slow corner, final extracted database | 1.192 ns at sign-off (1.140 by the clock report) | at most 0.40 ns | 0.883 ns by the clock report (0.946 ns at sign-off) | no |
-| `clk_core` mean insertion, slow / typical / fast | 2.175 / 1.396 / 0.959 ns | | 2.107 / 1.360 / 0.935 ns | |
-| `clk_reg` skew, slow corner | 0.216 ns | at most 0.15 ns | 0.045 ns | yes |
-| worst hold slack, fast corner, sign-off | +0.012 ns (base) | at least +0.050 ns | +0.054 ns (base) | base yes |
-| worst setup slack, slow corner, sign-off | +0.252 ns (base) | at least +0.150 ns | -0.216 ns (base, one endpoint) | no |
-| slew at every clock-tree pin, typical corner | 122.8 ps | at most 150 ps | 124.7 ps | yes |
+| `clk_core` skew, slow corner, final extracted database | 1.192 ns at sign-off (1.140 by the clock report) | at most 0.40 ns | 1.012 ns by the clock report (1.060 ns at sign-off); the candidate r11e had 0.883 | no |
+| `clk_core` mean insertion, slow / typical / fast | 2.175 / 1.396 / 0.959 ns | | 2.116 / 1.364 / 0.936 ns | |
+| `clk_reg` skew, slow corner | 0.216 ns | at most 0.15 ns | 0.034 ns | yes |
+| worst hold slack, fast corner, sign-off | +0.012 / +0.010 / +0.011 ns | at least +0.050 ns | +0.076 / +0.076 / +0.072 ns (base / ECO two / ECO one) | yes |
+| worst setup slack, slow corner, sign-off | +0.252 / +0.254 / +0.227 ns | at least +0.150 ns | +0.255 / +0.255 / +0.118 ns | base and ECO two yes; ECO one no |
+| slew at every clock-tree pin, typical corner | 122.8 ps | at most 150 ps | 123.0 ps | yes |
 | tie cells | 4,886 | at most 600 | 627 (612 is the least at the fanout limit of 8) | no |
-| hold buffers (instances named hold<number>) | 1,272 | fewer than 1.0 | 1,319 | no |
-| cell area | 838,777 um2 | below 1.0 | 808,030 um2 | yes |
-| power, typical, workload activity | 55.21 mW, clock network 14.54 mW | below 1.0, clock share stated | 56.21 mW, clock network 15.51 mW | no |
-| placed cells, wire length | 45,096; 2,612,990 um | | 41,333; 2,637,133 um | |
-| clock-tree pins changed after routing | 42 pins over 125 ps repaired | few or none | 17 leaves split by the route repair; port buffer, 3 resized drivers, 48 repeaters by the clock repair | no |
+| hold buffers (instances named hold<number>) | 1,272 | fewer than 1.0 | 1,348 | no |
+| cell area | 838,777 um2 | below 1.0 | 803,043 um2 | yes |
+| power, typical, workload activity | 55.21 mW, clock network 14.54 mW | below 1.0, clock share stated | 55.00 mW, clock network 14.35 mW | yes |
+| placed cells, wire length | 45,096; 2,612,990 um | | 41,410; 2,637,531 um | |
+| clock-tree pins changed after routing | 42 pins over 125 ps repaired | few or none | 19 leaves split by the route repair; port buffer, 2 resized drivers, 47 repeaters by the clock repair (53 pins over 125 ps) | no |
 | LEF abstract `views/base` | | identical to 1.0 | identical | yes |
-| verdict | SIGNOFF PASS, three revisions | SIGNOFF PASS, three revisions | base SIGNOFF FAIL (slack, goals); ECO two SIGNOFF FAIL (the same slack and setup goal); ECO one SIGNOFF FAIL (the same) | no |
+| verdict | SIGNOFF PASS, three revisions | SIGNOFF PASS, three revisions | record runs: base and ECO two SIGNOFF PASS, ECO one SIGNOFF FAIL on its setup goal only; release runs: base SIGNOFF PASS (31 checks), ECO two SIGNOFF PASS (32), ECO one SIGNOFF FAIL on its setup goal only (31 checks passed, the lock and the record among them) | base and ECO two yes; ECO one no |
 
 The clock network's power is sign-off's `clock_power_mw` (tree buffers,
-balancing buffers and gates). The 581 balancing buffers draw 2.27 mW of it
-(`power/instances.tsv` of the sign-off run).
+balancing buffers and gates). Sizing 777 leaf buffers down to
+`sg13g2_buf_4` took it below 1.0's; the 592 balancing buffers draw 2.16 mW
+of it and the 775 `sg13g2_buf_4` leaves 2.22 mW (sign-off's `power/instances.tsv`).
 
 ## Base revision (release 1.0)
 
-These are the figures of release 1.0; the 1.1 candidate's are in the targets
-table above and in `runs/signoff_r11e.rst`. Figures come from the whole `signoff run --record` on the base database of
+These are the figures of release 1.0; those of 1.1 are in the targets
+table above and in `runs/signoff_r11g.rst`. Figures come from the whole `signoff run --record` on the base database of
 run fix5 (`runs/closure.rst`, `runs/signoff_base.rst`; flow of commit
 be193a2 on the routed database of commit 2e5fb3d, sign-off at commit
 0bb9414), recorded in `runs/signoff.csv` and compared again by the release
@@ -111,7 +118,7 @@ run at commit 274c6ef, unless a row names another run. RTL frozen at e752e4e.
 | power | | 55.2 mW at the typical corner | same |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; TopMetal2 empty | same; `scripts/check_topmetal2.py` |
 | DRC, LVS, antenna | clean | clean: no marker of 862 KLayout rules; LVS passes with the kit's macros as black boxes; antenna clean | same, and the release run |
-| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views`, LEF and Liberty committed in `views/base` at commit 4c5cb6d (`views/` now holds the 1.1 candidate's); port timing of the views within 1 ps (inputs) and 20 ps (outputs) of flat timing | release run (`rebuilt`), `make views-check` |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views`, LEF and Liberty committed in `views/base` at commit 4c5cb6d (`views/` now holds those of 1.1); port timing of the views within 1 ps (inputs) and 20 ps (outputs) of flat timing | release run (`rebuilt`), `make views-check` |
 | verdict | SIGNOFF PASS | SIGNOFF PASS (29 of 29 in the record run, 31 of 31 with lock and record in the release run) | `runs/release.rst` |
 
 ## ECO revisions (release 1.0)
@@ -135,7 +142,7 @@ for the base.
 | bench, coverage, mutants on the patched copy | pass, 90%, 26/30 and 14/20 | pass, 100% lines, 30/30, 20/20 | pass, 100% lines, 30/30, 20/20 |
 | DRC, LVS, IR drop | clean, 3% | clean, 0.091% | clean, 0.091% |
 | own checks (scan flush, reset test, TopMetal2, clock report, views) | pass | pass | pass |
-| views | | `views/eco2` at commit 4c5cb6d | `views/eco` at commit 4c5cb6d |
+| views | | `views/eco2` at commit 4c5cb6d (the folder now holds 1.1's) | `views/eco` at commit 4c5cb6d (now 1.1's) |
 | verdict of the release run | SIGNOFF PASS | SIGNOFF PASS (32 checks) | SIGNOFF PASS (32 checks) |
 
 ## Status
@@ -147,40 +154,37 @@ lock), the constraints by mode, the flow from RTL to a routed, filled GDS with
 the outline frozen as numbers, eight scan chains, the power grid with the
 chip's TopMetal2 feed points, the hand-off views with their check, both ECOs,
 and the integration notes (`doc/integration.rst`). Release 1.0 is signed off
-in all three revisions at commit 4c5cb6d.
+in all three revisions at commit 4c5cb6d. Release 1.1 (run r11g) is signed off
+for the base and ECO two by their release runs; ECO one is open on its setup
+goal (below).
 
-Release 1.1 is open (`signoff/pending` lists what misses):
+Open for 1.1 (`signoff/pending`; the rows under `release-1.1:tree:` are the
+project's own, which no sign-off check reads):
 
-- The candidate's base fails sign-off on one setup endpoint (-0.216 ns at
-  the slow corner) and on its power goal (56.21 mW against 55.2). Its launch
-  clock arrives 0.62 ns after its capture: a leaf split at global route and
-  a repeater of the clock repair on a trunk round bank 1. The flow read
-  +0.110 ns on its nominal extraction, where sign-off extracts the slow
-  corner afresh. A post-route timing stage with sign-off's slow-corner
-  extraction, or the tree fix below, would take it.
-- `clk_core` skew 0.883 ns against 0.40. The tree left its stage at
-  0.157 ns, global route read 0.478 ns and routing 0.883 ns. The registers of
-  bank 3's slices lie on both sides of the bank, so their gated subtrees
-  cross it twice, and the leaves split for slew put their far groups a buffer
-  later. A clock gate for each side of a bank, or the slices' registers kept
-  to one side, is the next step; upsizing slow leaves in place of splitting
-  them took 0.06 ns off at global route and is in the flow but off.
+- ECO one's setup goal: +0.118 ns against +0.150 (23 endpoints under
+  +0.15 ns), on base logic of the segmenter, from
+  `u_segmenter.decision_channel[0]` to `u_segmenter.g_bank[3].windows[1]`,
+  where the base and ECO two read +0.255 ns or more. ECO one adds 25 gates on
+  existing segmenter nets and routes 96 nets again; its script repairs hold
+  only. A setup repair step within the 300-instance bound, then ECO one
+  derived again with its record and release runs, is the next step. ECO one
+  was derived with 25 cells added, 0 moved, 0 removed or resized, frozen
+  checks passing, hold +0.072 ns, DRC and LVS clean; ECO two with 6 added,
+  0 moved, hold +0.076 ns.
+- `clk_core` skew 1.012 ns against 0.40 (the candidate r11e reached 0.883;
+  1.0 1.140 by the same report). The tree leaves its stage at 0.209 ns and
+  global route reads 0.562 ns. The registers of bank 3's slices lie on both
+  sides of the bank, so their gated subtrees cross it twice, and the clock
+  repair and the leaf splits put the far groups behind further buffers. The
+  leaves sized for power added about 0.1 ns at the tree and global route. A
+  clock gate for each side of a bank, or the slices' registers kept to one
+  side, is the next step; neither was tried.
 - Tie cells 627 against 600: the fanout limit of 8 needs 612 for the 4,886
-  tied pins, so the target cannot be met within it. Hold buffers 1,319
-  against 1,272: the tree stage needs 200 fewer than in 1.0, routing and the
-  clock repair add more. Power 56.21 mW: the balancing buffers cost
-  2.27 mW.
-- ECO two and ECO one were derived again on the candidate with the existing
-  scripts and patches. ECO two: 6 cells added, 0 moved, 0
-  removed; frozen pins, outline, tree and placement pass; hold +0.054 ns;
-  SIGNOFF FAIL on the base's setup miss and setup goal, everything else
-  passing, DRC and LVS clean. ECO one: 25 cells added, 0 moved, 0 removed; frozen checks pass;
-  hold +0.051 ns; SIGNOFF FAIL on the same setup miss and goal, 29 checks
-  passing, DRC and LVS clean.
-- The release runs: the candidate's views and recorded figures are
-  committed, but the one `make signoff` with an emptied `build/` link at
-  that commit and `signoff run --release` on each revision have not run,
-  since the base does not pass.
+  tied pins, so the target cannot be met within it.
+- Hold buffers 1,348 against 1,272. The tree stage needs 512 (1.0: 1,021);
+  the repairs after routing, which now read the fast corner's extraction at
+  0.88 of nominal with 0.1 ns of margin, add most of the rest.
+- The clock repair after routing still changes about 50 tree pins.
 
 Noticed and not done:
 
@@ -208,6 +212,12 @@ Noticed and not done:
   (`CLOCK_BALANCE_ROUTE`) and upsizing slow leaves in place of splitting them
   (`CLOCK_LEAF_FIX = upsize`) are in the flow but off; the second stopped
   with EST-0104 in its first trial.
+- The hand-off views read the nominal extraction at every corner, where
+  sign-off scales the slow corner's capacitance by 1.12 and the fast
+  corner's by 0.88 (`doc/integration.rst`, Corners); the flow's repairs now
+  read the scaled copies, the views do not.
+- `runs/signoff.csv` holds the figures of the record runs of r11g; a clean
+  `make signoff` of the release commit in a fresh clone has not run.
 
 ## Layout of the repository
 
