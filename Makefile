@@ -90,16 +90,46 @@ include scripts/signoff.mk
 -include eco/eco.mk
 -include flow/eco.mk
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-rev
+# Once the base is routed, three branches run side by side, each with its log
+# under build/logs: the base's own checks, planted faults and sign-off run;
+# ECO two's views, own checks and sign-off run once make eco2 has ended; and
+# ECO one (built on ECO two) with its views, own checks and sign-off run.
+# Each branch runs every step and fails if any failed; so does make signoff.
+SIGNOFF_LOGS := $(CURDIR)/build/logs
+
 signoff: gds
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) signoff-base > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 & base=$$!; \
+	if $(MAKE) eco2 > $(SIGNOFF_LOGS)/eco2_build.log 2>&1; then \
+		$(MAKE) signoff-rev REV=eco2 > $(SIGNOFF_LOGS)/signoff_eco2.log 2>&1 & eco2=$$!; \
+		{ $(MAKE) eco > $(SIGNOFF_LOGS)/eco_build.log 2>&1 && \
+			$(MAKE) signoff-rev REV=eco > $(SIGNOFF_LOGS)/signoff_eco.log 2>&1; } || status=1; \
+		wait $$eco2 || status=1; \
+	else \
+		echo "make eco2 failed: $(SIGNOFF_LOGS)/eco2_build.log"; status=1; \
+	fi; \
+	wait $$base || status=1; \
+	for log in signoff_base signoff_eco2 signoff_eco; do \
+		test -f $(SIGNOFF_LOGS)/$$log.log || continue; \
+		echo "== $$log (build/logs/$$log.log)"; \
+		grep -E "^(SIGNOFF|FAIL|PASS|CLOCK|VIEWS)|make(\[[0-9]+\])?: \*\*\*" $(SIGNOFF_LOGS)/$$log.log || true; \
+	done; \
+	exit $$status
+
+signoff-base:
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-selftest || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for rev in eco2 eco; do \
-		results=$(CURDIR)/build/eco/$$rev/results/ihp-sg13g2/chalawan_lbt/$$rev; \
-		$(MAKE) $$rev && $(MAKE) views VIEWS_REVISION=$$rev VIEWS_RESULTS=$$results || { status=1; continue; }; \
-		$(MAKE) own-checks-eco REV=$$rev || status=1; \
-		signoff run signoff/chalawan_lbt-$$rev.toml $(SIGNOFF_ARGS) || status=1; \
-	done; \
+	exit $$status
+
+signoff-rev:
+	test -n "$(REV)"
+	status=0; \
+	results=$(CURDIR)/build/eco/$(REV)/results/ihp-sg13g2/chalawan_lbt/$(REV); \
+	$(MAKE) views VIEWS_REVISION=$(REV) VIEWS_RESULTS=$$results || status=1; \
+	$(MAKE) own-checks-eco REV=$(REV) || status=1; \
+	signoff run signoff/chalawan_lbt-$(REV).toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -205,11 +205,31 @@ of the revision before and:
    ``clk_core`` flops, never beside the ``clk_reg`` head, the lockup latch or
    a synchronizer's first stage. It writes the new chain order for the scan
    shift simulation;
-6. routes the changed nets incrementally, repairs antennas, fills, and
-   checks setup and hold in both modes on extracted parasitics. Hold misses
-   on new nets get buffers on those nets only. A setup miss is reported
-   (FLW-955) and not repaired, since that would resize start cells. Neither
-   case occurred on either revision, so the hold repair has not run.
+6. routes the changed nets incrementally, repairs antennas, extracts, and
+   times the ECO's pins and the whole design at every corner on the
+   extraction scaled per corner as sign-off reads it (capacitance x1.12 at
+   the slow corner, x0.88 at the fast one);
+7. where the design's setup slack comes within 0.2 ns (the configurations'
+   goal is +0.15 ns), gives each input of a patch cell that joins a start
+   net whose driver has less than 0.2 ns its own ``sg13g2_buf_1`` at that
+   net's start pin nearest the patch cell, so that the new wire hangs on the
+   buffer and not on the start driver; it then places, routes and times
+   again. The timer's own setup repair cannot serve, since it may neither
+   resize start cells nor buffer the held nets;
+8. where the ECO's hold slack comes within 0.06 ns (goal +0.05 ns), puts
+   delay buffers on the changed nets only, every other net held;
+9. reports any remaining miss (FLW-955), fills, and counts the cells
+   moved, added and removed against the start.
+
+Steps 7 and 8 run only when their trigger is met, so a revision that needs
+neither is routed exactly as before them. On release 1.1, ECO two needs
+neither (design setup +0.255 ns, ECO hold +0.171 ns after routing); ECO one
+needs step 7: its patch cells ``eco_cell_13`` and ``eco_cell_19`` join two
+decision nets of the segmenter 200 um or more from their loads, which put
+about 0.05 and 0.07 pF on a ``sg13g2_nor2_2`` and a ``sg13g2_buf_1`` and
+took the base path from ``u_segmenter.decision_channel[0]`` to
+``u_segmenter.g_bank[3].windows[1]`` from +0.871 ns to +0.118 ns (run r11g,
+sign-off extraction).
 
 On the routed base every segmenter bank gate drives 16 leaves of 5 or 6
 sinks, one of which carries ``busy_state``. The leaves of the sticky status

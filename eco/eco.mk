@@ -14,11 +14,13 @@ ECO_BENCH_CONFIG ?= $(if $(filter eco2,$(REV)),signoff/chalawan_lbt-eco2.toml,si
 # The hash of every copied file and patch is rewritten only when it changes,
 # so the copy is rebuilt exactly when its content would differ. The copy is
 # made aside and moved into place, so that a patch that fails leaves none.
+# The hash is written to a file of its own per process, since make signoff
+# reads a revision's inputs from two makes at once.
 define eco_copy
 build/eco/$(1)/inputs.sha256: eco-force
 	mkdir -p $$(@D)
-	sha256sum $$(ECO_SOURCES) $$(ECO_PATCHES_$(1)) > $$@.new
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	sha256sum $$(ECO_SOURCES) $$(ECO_PATCHES_$(1)) > $$@.$$$$$$$$.new
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 build/eco/$(1)/src/design.json: build/eco/$(1)/inputs.sha256
 	rm -rf build/eco/$(1)/src build/eco/$(1)/src.new

@@ -665,6 +665,7 @@ proc route_changes {} {
   }
 }
 route_changes
+set patch_cells [llength $new_insts]
 
 # Slack on extracted parasitics
 # The ECO's pins are every pin of the new cells, the reconnected pins and the
@@ -699,9 +700,95 @@ proc eco_slack {label} {
   close $result
   puts $::report [format "%s: ECO setup slack %.3f ns (%s), hold slack %.3f ns (%s); design setup %.3f ns, hold %.3f ns" \
     $label $setup $setup_pin $hold $hold_pin $design_setup $design_hold]
-  return [list $setup $hold]
+  return [list $setup $hold $design_setup]
 }
-lassign [eco_slack routed] setup hold
+lassign [eco_slack routed] setup hold design_setup
+
+# Setup repair where the design's setup slack after routing comes within
+# 0.2 ns, against the configurations' goal of at least +0.15 ns at sign-off
+# (release 1.1), with the parasitics scaled per corner as sign-off reads them.
+# A patch cell that joins a start net far from its loads adds its wire to the
+# start driver's load and slows the start paths through that driver: ECO one
+# of release 1.1 put about 0.05 and 0.07 pF on two decision nets of the
+# segmenter and lost 0.137 ns on base paths that its own pins do not reach.
+# Each input of a patch cell on a start net whose driver has less than the
+# margin gets a buffer of its own at the start pin of that net nearest the
+# patch cell, so that the new wire hangs on the buffer. Start cells do not
+# change or move; the timer's own setup repair cannot help here, since it
+# may neither resize start cells nor buffer held nets.
+set setup_margin 0.2
+if {$design_setup < $setup_margin} {
+  source $::env(FLOW_DIR)/corner_spef.tcl
+  read_corner_spefs $::env(RESULTS_DIR)/6_eco_routed.spef
+  global_route -start_incremental
+  remove_fillers
+  set isolations {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      if {$driver eq "" || [$driver getInst] in $new_insts} {
+        continue
+      }
+      set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set slack [get_property $driver_pin slack_max]
+      if {![string is double -strict $slack] || $slack >= $setup_margin} {
+        continue
+      }
+      lassign [center $inst] x y
+      set nearest ""
+      foreach term [$net getITerms] {
+        if {[$term getInst] in $new_insts || [is_diode [$term getInst]]} {
+          continue
+        }
+        lassign [center [$term getInst]] term_x term_y
+        set distance [expr {abs($term_x - $x) + abs($term_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+          set nearest [list [list $term_x $term_y] $distance]
+        }
+      }
+      lappend isolations [list $iterm $net $slack [lindex $nearest 0] [lindex $nearest 1]]
+    }
+  }
+  set count 0
+  foreach entry $isolations {
+    lassign $entry iterm net slack place distance
+    lassign $place place_x place_y
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set name ${prefix}_setup_buffer_$count
+    # insert_buffer returns the new instance, whose name ends in a number
+    set created [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list [sta::find_pin $pin]] \
+      -location [list [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y]] \
+      -buffer_name $name -net_name ${name}_net]
+    set buffer [expr {$created eq "" ? "NULL" : [$block findInst [get_full_name $created]]}]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 957 "Setup buffer $name for $pin was not inserted."
+    }
+    lappend new_insts $buffer
+    foreach term [$buffer getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+        dict set touched [[$term getNet] getName] 1
+      }
+    }
+    puts $report [format "setup buffer %s for %s on %s: driver slack %.3f ns, %.1f um from its nearest start pin" \
+      [$buffer getName] $pin [$net getName] $slack [ord::dbu_to_microns $distance]]
+    incr count
+  }
+  utl::info FLW 958 "ECO $prefix: design setup slack [format %.3f $design_setup] ns after routing; $count setup buffers."
+  if {$count > 0} {
+    legalize
+    route_changes
+    lassign [eco_slack isolated] setup hold design_setup
+  }
+}
 
 # Hold repair where the ECO's paths fail or come within 0.06 ns, against the
 # configurations' goal of at least +0.05 ns at sign-off (release 1.1)
@@ -740,10 +827,11 @@ if {$hold < 0.06} {
   }
   legalize
   route_changes
-  lassign [eco_slack repaired] setup hold
+  lassign [eco_slack repaired] setup hold design_setup
 }
-if {$setup < 0 || $hold < 0} {
-  utl::warn FLW 955 [format "ECO paths fail after routing: setup %.3f ns, hold %.3f ns." $setup $hold]
+if {$setup < 0 || $hold < 0 || $design_setup < 0} {
+  utl::warn FLW 955 [format "ECO paths fail after routing: setup %.3f ns, hold %.3f ns, design setup %.3f ns." \
+    $setup $hold $design_setup]
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -772,7 +860,7 @@ puts $report "cells moved [llength $moved], added [llength $added], removed [lle
 puts $report "moved: $moved"
 puts $report "added: $added"
 puts $report "removed: $removed"
-utl::info FLW 954 "ECO $prefix: [llength $new_insts] cells added by the patch, [llength $moved] moved, [llength $added] added and [llength $removed] removed in all."
+utl::info FLW 954 "ECO $prefix: $patch_cells cells added by the patch, [expr {[llength $new_insts] - $patch_cells}] by repair, [llength $moved] moved, [llength $added] added and [llength $removed] removed in all."
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
