@@ -19,8 +19,9 @@ ECO_BENCH_CONFIG ?= $(if $(filter eco2,$(REV)),signoff/chalawan_lbt-eco2.toml,si
 define eco_copy
 build/eco/$(1)/inputs.sha256: eco-force
 	mkdir -p $$(@D)
-	sha256sum $$(ECO_SOURCES) $$(ECO_PATCHES_$(1)) > $$@.$$$$$$$$.new
-	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
+	new=$$@.$$$$$$$$.new; \
+	sha256sum $$(ECO_SOURCES) $$(ECO_PATCHES_$(1)) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 build/eco/$(1)/src/design.json: build/eco/$(1)/inputs.sha256
 	rm -rf build/eco/$(1)/src build/eco/$(1)/src.new
