@@ -510,13 +510,15 @@ antenna figures.
 Corners
 ~~~~~~~
 
-The kit ships one set of extraction rules, at nominal RC. Every corner's SPEF
-is therefore the same nominal extraction, and the corners differ only in
-their cell and SRAM Liberty. The cell Liberty is the platform's copy, which
-the flow and sign-off read. Note that sign-off times the slow corner with the
-wire capacitance scaled by 1.12 and the fast corner by 0.88, so the views'
-port figures at those corners carry slightly less and more wire delay than
-sign-off's.
+The kit ships one set of extraction rules, at nominal RC. Sign-off extracts
+once with them and reads the slow corner with every capacitance scaled by
+1.12 and the fast corner by 0.88. Each corner's SPEF view is that extraction
+with the same scale in its unit line (``*C_UNIT 1.12 PF`` at slow, ``0.88``
+at fast, ``1`` at typ), and each timing model is written from its corner's
+SPEF, so the models' port figures carry the wire delay that sign-off times
+(since release 1.1; the views of 1.0 read the nominal extraction at every
+corner). The cell Liberty is the platform's copy, which the flow and
+sign-off read.
 
 .. list-table::
    :header-rows: 1
@@ -528,15 +530,15 @@ sign-off's.
    * - slow
      - ``sg13g2_stdcell_slow_1p08V_125C``
      - ``*_slow_1p08V_125C``
-     - nominal
+     - nominal extraction, capacitance x1.12
    * - typ
      - ``sg13g2_stdcell_typ_1p20V_25C``
      - ``*_typ_1p20V_25C``
-     - nominal
+     - nominal extraction
    * - fast
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``*_fast_1p32V_m55C``
-     - nominal
+     - nominal extraction, capacitance x0.88
 
 Timing models
 ~~~~~~~~~~~~~
@@ -607,9 +609,9 @@ clock-to-output figures by 40 to 100 ps, and a model of the wrong corner is
 off by the whole corner spread (``lbt_irq`` at 23 fF is 2.88 ns at slow and
 1.24 ns at fast).
 
-Results on the base database of ``runs/signoff_base.rst`` (views in
-``views/base/``), as the worst difference of views minus flat. The ECO
-revisions give the same figures.
+Results on the base database of release 1.1 (run r11g), with the views of
+each corner written from its scaled SPEF, as the worst difference of views
+minus flat. The ECO revisions' checks pass in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -623,24 +625,24 @@ revisions give the same figures.
    * - slow
      - 0.0 ps
      - 0.0 ps
-     - -6.5 ps (``scan_out[6]``)
-     - -6.5 ps (``scan_out[6]``)
+     - -7.9 ps (``scan_out[7]``)
+     - -8.2 ps (``scan_out[7]``)
      - pass
    * - typ
      - 0.0 ps
      - 0.0 ps
-     - -8.0 ps (``scan_out[7]``)
-     - -8.4 ps (``scan_out[6]``)
+     - -9.0 ps (``scan_out[7]``)
+     - -9.7 ps (``scan_out[7]``)
      - pass
    * - fast
      - 0.0 ps
      - 0.0 ps
-     - -9.3 ps (``scan_out[7]``)
-     - -9.6 ps (``scan_out[7]``)
+     - -10.1 ps (``scan_out[2]``)
+     - -10.3 ps (``scan_out[2]``)
      - pass
 
 The models are a little fast at the ``scan_out`` pins, as the lumped load
-predicts, so the chip should allow 10 ps there.
+predicts, so the chip should allow 11 ps there (10.3 ps at most on run r11g).
 
 ``make views-check-selftest`` plants two faults at the slow corner. A copy of
 the model with the clock-to-output of ``lbt_irq`` scaled by 1.02 fails with

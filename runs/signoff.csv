@@ -40,20 +40,20 @@ chalawan_lbt-eco,bench_workload_records_both,19
 chalawan_lbt-eco,bench_workload_records_lte_laa,14
 chalawan_lbt-eco,bench_workload_records_nr_u,20
 chalawan_lbt-eco,bench_workload_syncs,79
-chalawan_lbt-eco,cell_area_um2,803886
+chalawan_lbt-eco,cell_area_um2,803901
 chalawan_lbt-eco,cells_moved_or_removed,0
 chalawan_lbt-eco,core_area_um2,3.21717e+06
 chalawan_lbt-eco,die_area_um2,3.29774e+06
 chalawan_lbt-eco,excepted_endpoints,18728
 chalawan_lbt-eco,exceptions,13
-chalawan_lbt-eco,hold_slack_ns,0.071639
+chalawan_lbt-eco,hold_slack_ns,0.069492
 chalawan_lbt-eco,max_delays_ns,7.5
 chalawan_lbt-eco,period_ns,7.5
-chalawan_lbt-eco,power_mw,55.0918
-chalawan_lbt-eco,setup_slack_ns,0.117826
+chalawan_lbt-eco,power_mw,55.0913
+chalawan_lbt-eco,setup_slack_ns,0.254722
 chalawan_lbt-eco,synth_cells,39456
 chalawan_lbt-eco,timed_endpoints,39187
-chalawan_lbt-eco,wire_length_um,2.64649e+06
+chalawan_lbt-eco,wire_length_um,2.64645e+06
 chalawan_lbt-eco2,bench_busy_latency_cycles,6
 chalawan_lbt-eco2,bench_histogram_clear_crossover_cycles,6
 chalawan_lbt-eco2,bench_irq_clear_cycle,7

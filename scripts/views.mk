@@ -62,15 +62,21 @@ $(VIEWS_LEF): $(VIEWS_DB) scripts/views_lef.tcl flow/floorplan.mk | $(VIEWS_WORK
 		|| { tail -n 20 $(VIEWS_WORK)/lef.log; exit 1; }
 
 # Parasitics
-# The kit ships one set of extraction rules, at nominal RC, so every
-# corner's SPEF is the same nominal extraction under the corner's name.
+# The kit ships one set of extraction rules, at nominal RC. Each corner's
+# SPEF is that extraction with the corner's capacitance scale in its unit
+# line, as sign-off reads the slow and fast corners (EXTRACT_CAP_SCALE of
+# flow/route.mk, flow/corner_spef.tcl).
+VIEWS_CAP_SCALE := $(shell sed -n 's/^export EXTRACT_CAP_SCALE = //p' flow/route.mk)
 $(VIEWS_WORK)/nominal.spef: $(VIEWS_DB) flow/extract.tcl | $(VIEWS_WORK)
 	EXTRACT_DB=$(VIEWS_DB) EXTRACT_SPEF=$@ RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
 		$(VIEWS_OPENROAD) flow/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
 		|| { tail -n 20 $(VIEWS_WORK)/extract.log; exit 1; }
 
-$(VIEWS_OUT)/$(VIEWS_TOP)_%.spef: $(VIEWS_WORK)/nominal.spef
-	cp $< $@
+$(VIEWS_OUT)/$(VIEWS_TOP)_%.spef: $(VIEWS_WORK)/nominal.spef scripts/views_spef.tcl flow/corner_spef.tcl flow/route.mk
+	test -n "$(VIEWS_CAP_SCALE)"
+	VIEWS_NOMINAL_SPEF=$< VIEWS_SPEF=$@ VIEWS_CORNER=$* EXTRACT_CAP_SCALE="$(VIEWS_CAP_SCALE)" \
+		$(VIEWS_OPENROAD) scripts/views_spef.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_WORK)/spef_$*.log; exit 1; }
 
 # Constraints for the timing models
 # The models are written from a run-time copy of the functional constraints

@@ -22,16 +22,17 @@ north edge, the log buffers and the histogram macro in the south-east arm,
 the notch for the channelizer in the south-west, TopMetal1 supply straps
 over the whole L.
 
-**Release 1.1 is signed off for the base and ECO two; ECO one is open.**
-Release 1.0 (commit 4c5cb6d) stays the signed-off release of ECO one. The
-1.1 job (a tree built to its skew, shared tie cells, margin, area and power)
-was built by run r11g at commit 812dcc7 from an empty build folder; its views
-and recorded figures are committed (commits 6aaef32 to 347d4d8). `signoff
-run --release` printed SIGNOFF PASS for the base (31 checks) and ECO two (32
-checks). ECO one, derived again with the existing script and patches, passes
-every check but its setup goal: +0.118 ns against +0.150 (`signoff/pending`,
-`runs/signoff_r11g.rst`). The targets table below says which 1.1 targets are
-met; skew, tie cells and hold buffers are missed and listed.
+**Release 1.1: the base and ECO two are signed off by run r11g; ECO one,
+derived again with the ECO script's new setup step, passes its record run
+(run r11h: SIGNOFF PASS, setup +0.255 ns, hold +0.069 ns, 0 cells moved).**
+The release run (one `make signoff` of the release commit from an empty
+build folder, and `signoff run --release` on each revision) follows; until
+its record lands, release 1.0 (commit 4c5cb6d) stays the signed-off release.
+The 1.1 job (a tree built to its skew, shared tie cells, margin, area and
+power) was built by run r11g at commit 812dcc7 from an empty build folder
+(`runs/signoff_r11g.rst`); ECO one's rebuild is in `runs/signoff_r11h.rst`.
+The targets table below says which 1.1 targets are met; skew, tie cells and
+hold buffers are missed and listed.
 
 ### Release history
 
@@ -212,10 +213,6 @@ Noticed and not done:
   (`CLOCK_BALANCE_ROUTE`) and upsizing slow leaves in place of splitting them
   (`CLOCK_LEAF_FIX = upsize`) are in the flow but off; the second stopped
   with EST-0104 in its first trial.
-- The hand-off views read the nominal extraction at every corner, where
-  sign-off scales the slow corner's capacitance by 1.12 and the fast
-  corner's by 0.88 (`doc/integration.rst`, Corners); the flow's repairs now
-  read the scaled copies, the views do not.
 - `runs/signoff.csv` holds the figures of the record runs of r11g; a clean
   `make signoff` of the release commit in a fresh clone has not run.
 
@@ -249,7 +246,10 @@ The test command is `make ci` (called by `.ci/run`). It runs `signoff run
 signoff/chalawan_lbt.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement, `signoff run --early` on the placed database, and the
 floorplan and scan check with its planted faults, the frozen outline's among
-them. `make signoff` builds the base GDS and views, runs the own checks with
-their planted faults and the whole sign-off run, then builds ECO two and ECO
-one on the routed database before each, with their views, own checks and
-sign-off runs, and fails at the end if any step failed.
+them. `make signoff` builds the base GDS, then runs three branches side by
+side, each with its log under `build/logs`: the base's views, own checks with
+their planted faults and whole sign-off run (`signoff_base.log`); ECO two,
+built on the routed base, with its views, own checks and sign-off run
+(`eco2_build.log`, `signoff_eco2.log`); and ECO one, built on ECO two, with
+the same (`eco_build.log`, `signoff_eco.log`). It prints each branch's
+verdict lines and fails at the end if any step failed.
