@@ -646,6 +646,6 @@ predicts, so the chip should allow 11 ps there (10.3 ps at most on run r11g).
 
 ``make views-check-selftest`` plants two faults at the slow corner. A copy of
 the model with the clock-to-output of ``lbt_irq`` scaled by 1.02 fails with
-``FAIL output_max lbt_irq clk_core`` (+57.3 ps over 20 ps), and a copy of the
+``FAIL output_max lbt_irq clk_core`` (+60.0 ps over 20 ps on run r11i), and a copy of the
 abstract with a Metal2 obstruction in the notch fails with ``obstruction on
 Metal2 in the notch``.

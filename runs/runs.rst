@@ -332,3 +332,23 @@ without macros.
      - 803,886
      - 41,445
      - signoff_r11g.rst
+   * - ECO one on ECO two of r11g with the setup step (r11h), record run
+     - GDS, whole sign-off (eco), SIGNOFF PASS
+     - +0.255
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 803,901
+     - 41,447
+     - signoff_r11h.rst
+   * - r11i, release 1.1: make signoff of 3073d7e from an empty build folder, and release runs
+     - GDS of base, ECO two and ECO one, whole sign-off of each: SIGNOFF PASS in all six runs
+     - +0.255 / +0.255 / +0.255
+     - 0
+     - +0.076 / +0.076 / +0.069 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 803,040 / 803,160 / 803,900
+     - 41,410 / 41,416 / 41,447
+     - signoff_r11i.rst

@@ -22,17 +22,15 @@ north edge, the log buffers and the histogram macro in the south-east arm,
 the notch for the channelizer in the south-west, TopMetal1 supply straps
 over the whole L.
 
-**Release 1.1: the base and ECO two are signed off by run r11g; ECO one,
-derived again with the ECO script's new setup step, passes its record run
-(run r11h: SIGNOFF PASS, setup +0.255 ns, hold +0.069 ns, 0 cells moved).**
-The release run (one `make signoff` of the release commit from an empty
-build folder, and `signoff run --release` on each revision) follows; until
-its record lands, release 1.0 (commit 4c5cb6d) stays the signed-off release.
-The 1.1 job (a tree built to its skew, shared tie cells, margin, area and
-power) was built by run r11g at commit 812dcc7 from an empty build folder
-(`runs/signoff_r11g.rst`); ECO one's rebuild is in `runs/signoff_r11h.rst`.
-The targets table below says which 1.1 targets are met; skew, tie cells and
-hold buffers are missed and listed.
+**Release 1.1 is signed off in all three revisions at commit 3073d7e.** One
+`make signoff` of that commit, run in this folder with `build/` linked to an
+empty folder (run r11i, `runs/signoff_r11i.rst`), printed SIGNOFF PASS for the
+base (31 checks), ECO two (32) and ECO one (32), and `signoff run --release`
+on each printed SIGNOFF PASS as well. Its figures equal those of the runs
+that first built them (r11g for the base and ECO two, r11h for ECO one). The
+targets table below says which 1.1 targets are met: skew, tie cells, hold
+buffers and the clock-tree pins changed after routing are missed and listed
+with their causes.
 
 ### Release history
 
@@ -54,37 +52,47 @@ hold buffers are missed and listed.
   views generated twice in separate sessions and folders were
   byte-identical). SIGNOFF FAIL in all three revisions on one setup endpoint
   (-0.216 ns) and the power goal (56.21 mW) (`runs/signoff_r11e.rst`).
-- 1.1, run r11g at commit 812dcc7 (figures and views committed at
-  commits 6aaef32 to 347d4d8): clock leaves sized for power, the repairs after routing
-  on sign-off's corner parasitics, the lockup latch's path bounded as a
-  crossing in the functional mode (`runs/tree.rst`, `runs/signoff_r11g.rst`).
-  Release runs: base and ECO two SIGNOFF PASS; ECO one
-  SIGNOFF FAIL on its setup goal only (31 checks passed, the lock and the record among them) (`runs/signoff_r11g.rst`).
+- 1.1 base and ECO two, run r11g at commit 812dcc7 (figures and views
+  committed at commits 6aaef32 to 347d4d8): clock leaves sized for power, the
+  repairs after routing on sign-off's corner parasitics, the lockup latch's
+  path bounded as a crossing in the functional mode (`runs/tree.rst`,
+  `runs/signoff_r11g.rst`). Release runs: base and ECO two SIGNOFF PASS; ECO
+  one SIGNOFF FAIL on its setup goal only (+0.118 ns).
+- 1.1 ECO one, run r11h at commit 666a7b9: the ECO script's setup step (a
+  buffer of its own for a patch cell's input on a start net whose driver has
+  under 0.2 ns) took ECO one to +0.255 ns with 2 buffers and 0 cells moved
+  (`runs/signoff_r11h.rst`). The hand-off SPEF and timing models now come
+  from the extraction scaled per corner as sign-off reads it.
+- **1.1, commit 3073d7e**, run r11i: `make signoff` from an empty build
+  folder and `signoff run --release`, SIGNOFF PASS in all six runs
+  (`runs/signoff_r11i.rst`).
 
 ### Targets of 1.1
 
-Measured on release 1.1 (run r11g, `runs/tree.rst`, `runs/signoff_r11g.rst`).
+Measured on release 1.1 (run r11i at commit 3073d7e, `runs/signoff_r11i.rst`;
+the tree's analysis in `runs/tree.rst` from run r11g, whose base is the same).
 Skew and insertion come from `make own-clock` (`scripts/clock_report.tcl`,
 extracted parasitics, one corner a session), the rest from the whole
 sign-off runs with `--record`, and the counts from the clock report's cell
 line, which counts the same way on the rebuilt 1.0 database.
 
-| item | 1.0 | 1.1 target | 1.1 (r11g) | met |
+| item | 1.0 | 1.1 target | 1.1 (r11i) | met |
 |---|---|---|---|---|
 | `clk_core` skew, slow corner, final extracted database | 1.192 ns at sign-off (1.140 by the clock report) | at most 0.40 ns | 1.012 ns by the clock report (1.060 ns at sign-off); the candidate r11e had 0.883 | no |
 | `clk_core` mean insertion, slow / typical / fast | 2.175 / 1.396 / 0.959 ns | | 2.116 / 1.364 / 0.936 ns | |
 | `clk_reg` skew, slow corner | 0.216 ns | at most 0.15 ns | 0.034 ns | yes |
-| worst hold slack, fast corner, sign-off | +0.012 / +0.010 / +0.011 ns | at least +0.050 ns | +0.076 / +0.076 / +0.072 ns (base / ECO two / ECO one) | yes |
-| worst setup slack, slow corner, sign-off | +0.252 / +0.254 / +0.227 ns | at least +0.150 ns | +0.255 / +0.255 / +0.118 ns | base and ECO two yes; ECO one no |
+| worst hold slack, fast corner, sign-off | +0.012 / +0.010 / +0.011 ns | at least +0.050 ns | +0.076 / +0.076 / +0.069 ns (base / ECO two / ECO one) | yes |
+| worst setup slack, slow corner, sign-off | +0.252 / +0.254 / +0.227 ns | at least +0.150 ns | +0.255 / +0.255 / +0.255 ns | yes |
 | slew at every clock-tree pin, typical corner | 122.8 ps | at most 150 ps | 123.0 ps | yes |
 | tie cells | 4,886 | at most 600 | 627 (612 is the least at the fanout limit of 8) | no |
-| hold buffers (instances named hold<number>) | 1,272 | fewer than 1.0 | 1,348 | no |
+| hold buffers (instances named hold<number>) | 1,272 (tree stage 1,021, global route +233, after routing +11, clock repair +7) | fewer than 1.0 | 1,348 (tree stage 861, global route +165, after routing +306, clock repair +16) | no |
 | cell area | 838,777 um2 | below 1.0 | 803,043 um2 | yes |
 | power, typical, workload activity | 55.21 mW, clock network 14.54 mW | below 1.0, clock share stated | 55.00 mW, clock network 14.35 mW | yes |
 | placed cells, wire length | 45,096; 2,612,990 um | | 41,410; 2,637,531 um | |
 | clock-tree pins changed after routing | 42 pins over 125 ps repaired | few or none | 19 leaves split by the route repair; port buffer, 2 resized drivers, 47 repeaters by the clock repair (53 pins over 125 ps) | no |
 | LEF abstract `views/base` | | identical to 1.0 | identical | yes |
-| verdict | SIGNOFF PASS, three revisions | SIGNOFF PASS, three revisions | record runs: base and ECO two SIGNOFF PASS, ECO one SIGNOFF FAIL on its setup goal only; release runs: base SIGNOFF PASS (31 checks), ECO two SIGNOFF PASS (32), ECO one SIGNOFF FAIL on its setup goal only (31 checks passed, the lock and the record among them) | base and ECO two yes; ECO one no |
+| ECO instances moved or removed | 0 and 0 | at most 300 each | ECO two 0 (6 added); ECO one 0 (25 added by the patch, 2 by the setup step) | yes |
+| verdict | SIGNOFF PASS, three revisions | SIGNOFF PASS, three revisions | SIGNOFF PASS in `make signoff` and in `signoff run --release`: base 31 checks, ECO two 32, ECO one 32 | yes |
 
 The clock network's power is sign-off's `clock_power_mw` (tree buffers,
 balancing buffers and gates). Sizing 777 leaf buffers down to
@@ -155,37 +163,33 @@ lock), the constraints by mode, the flow from RTL to a routed, filled GDS with
 the outline frozen as numbers, eight scan chains, the power grid with the
 chip's TopMetal2 feed points, the hand-off views with their check, both ECOs,
 and the integration notes (`doc/integration.rst`). Release 1.0 is signed off
-in all three revisions at commit 4c5cb6d. Release 1.1 (run r11g) is signed off
-for the base and ECO two by their release runs; ECO one is open on its setup
-goal (below).
+in all three revisions at commit 4c5cb6d, release 1.1 at commit 3073d7e
+(run r11i).
 
-Open for 1.1 (`signoff/pending`; the rows under `release-1.1:tree:` are the
+Open after 1.1 (`signoff/pending`; its rows under `release-1.1:tree:` are the
 project's own, which no sign-off check reads):
 
-- ECO one's setup goal: +0.118 ns against +0.150 (23 endpoints under
-  +0.15 ns), on base logic of the segmenter, from
-  `u_segmenter.decision_channel[0]` to `u_segmenter.g_bank[3].windows[1]`,
-  where the base and ECO two read +0.255 ns or more. ECO one adds 25 gates on
-  existing segmenter nets and routes 96 nets again; its script repairs hold
-  only. A setup repair step within the 300-instance bound, then ECO one
-  derived again with its record and release runs, is the next step. ECO one
-  was derived with 25 cells added, 0 moved, 0 removed or resized, frozen
-  checks passing, hold +0.072 ns, DRC and LVS clean; ECO two with 6 added,
-  0 moved, hold +0.076 ns.
 - `clk_core` skew 1.012 ns against 0.40 (the candidate r11e reached 0.883;
-  1.0 1.140 by the same report). The tree leaves its stage at 0.209 ns and
-  global route reads 0.562 ns. The registers of bank 3's slices lie on both
-  sides of the bank, so their gated subtrees cross it twice, and the clock
-  repair and the leaf splits put the far groups behind further buffers. The
-  leaves sized for power added about 0.1 ns at the tree and global route. A
-  clock gate for each side of a bank, or the slices' registers kept to one
-  side, is the next step; neither was tried.
+  1.0 1.140 by the same report), after the attempts of `runs/tree.rst`. The
+  tree leaves its stage at 0.209 ns and global route reads 0.562 ns. The
+  registers of bank 3's slices lie on both sides of the bank, so their gated
+  subtrees cross it twice, and the clock repair and the leaf splits put the
+  far groups behind further buffers. The leaves sized for power added about
+  0.1 ns at the tree and global route. A clock gate for each side of a bank,
+  or the slices' registers kept to one side, is the next step; neither was
+  tried.
 - Tie cells 627 against 600: the fanout limit of 8 needs 612 for the 4,886
   tied pins, so the target cannot be met within it.
-- Hold buffers 1,348 against 1,272. The tree stage needs 512 (1.0: 1,021);
-  the repairs after routing, which now read the fast corner's extraction at
-  0.88 of nominal with 0.1 ns of margin, add most of the rest.
-- The clock repair after routing still changes about 50 tree pins.
+- Hold buffers 1,348 against 1,272, counted in the stage databases of the
+  same flow: the tree stage needs 861 (1.0: 1,021), but the repairs after
+  routing add 306 (1.0: 11). They read the fast corner's extraction at 0.88
+  of nominal, as sign-off does, with 0.1 ns of margin, where sign-off's worst
+  hold is +0.076 ns against the goal of +0.05 ns. All three 1.1 builds
+  missed this target (r11e 1,319, r11f 1,423, r11g 1,348); a smaller margin
+  after routing was not tried, since any change to the base needs a new
+  base, both ECOs and their runs.
+- The clock repair after routing still changes about 50 tree pins (target:
+  few or none).
 
 Noticed and not done:
 
@@ -213,8 +217,12 @@ Noticed and not done:
   (`CLOCK_BALANCE_ROUTE`) and upsizing slow leaves in place of splitting them
   (`CLOCK_LEAF_FIX = upsize`) are in the flow but off; the second stopped
   with EST-0104 in its first trial.
-- `runs/signoff.csv` holds the figures of the record runs of r11g; a clean
-  `make signoff` of the release commit in a fresh clone has not run.
+- The ECO script's setup step buffers a patch cell's input where the new wire
+  slows a start driver; it does not change how the script picks among
+  equivalent nets (by arrival and distance, not by the load added to a
+  critical driver), which is where ECO one's long wires came from.
+- `make signoff` runs its three branches side by side and prints only their
+  verdict lines; the full output of each is in `build/logs`.
 
 ## Layout of the repository
 
