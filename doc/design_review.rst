@@ -430,3 +430,185 @@ the bench run or flow run that covers it. Bench runs are named by their
      - The detours are removed at the tree (R32, R33) rather than balanced
        out, and the clock report measures every corner.
      - ``make own-clock`` at the slow, typical and fast corners of run r11e
+   * - R39
+     - serious
+     - ECO one of 1.1 joined a patch input to a decision net of the
+       segmenter 226 um from its loads, and a base path lost 0.75 ns. A
+       metal-only change cannot add a buffer of its own there.
+     - The spare choice prices each new wire on a start net at 0.004 ns/um
+       of its driver's setup slack and counts the wire four times over where
+       less than 0.3 ns would be left. Where the chosen spare still leaves
+       less, the input goes through one spare buffer per start net at that
+       net's nearest start pin (Engineering changes, Choosing a spare).
+     - metal-only ECO one on the 1.2 base (``runs/eco_r12.rst``: chosen
+       spares, isolations, setup of the decision paths) and the ECO
+       configuration's ``goals``
+   * - R40
+     - serious
+     - A ``dont_touch`` spare flop stops the tree builder (ODB-0370), and
+       ``global_connect`` skips ``dont_touch`` cells (ODB-0383), which would
+       leave the spares without supply.
+     - Spare flops are never ``dont_touch``. Their clock is tied, so the tree
+       builder does not see them. The flag is set on the other spares, the
+       tie cells and the tie nets after ``global_connect``.
+     - tree stage of run r12a (no ODB-0370); supply check of its placement
+       (FLW-904 not raised)
+   * - R41
+     - minor
+     - A spare input cannot leave its ``dont_touch`` tie net (ODB-0372), even
+       once the spare itself is cleared.
+     - The ECO clears the flag on every net whose pins it moves, and sets it
+       again on every spare tie net and free spare before routing.
+     - metal-only ECO runs on the 1.2 base
+   * - R42
+     - serious
+     - One tie cell for a cluster would drive 31 inputs, four times the
+       Liberty fanout limit of 8.
+     - Three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` in each cluster, 8
+       inputs each at most, never shared between clusters.
+     - ``electrical`` (fanout) of the 1.2 base sign-off
+   * - R43
+     - serious
+     - 163 spare flops clocked in the base would draw about 0.7 mW, with
+       0.2 mW left under the power goal in 1.1, and each would be fixed to one
+       branch, so a gated ECO register needs an enable multiplexer of spare
+       gates.
+     - The spare flop's clock, reset and scan inputs are tied in the base. The
+       ECO hangs each flop it uses on a leaf of its own branch with fewer than
+       8 sinks and lists it under ``except`` in ``[frozen]``.
+     - ``goals`` (power) of the 1.2 base; ``frozen`` and ``make own-clock``
+       on the metal-only ECO databases
+   * - R44
+     - serious
+     - With the spare flops' clocks tied, ``check_setup`` reports each clock
+       pin as an unclocked register pin, so the placement check stops with
+       FLW-906. The CI floorplan check ("every flop a scan flop on a chain")
+       and the scan flush count them as registers outside every chain.
+     - The placement check accepts unclocked pins only where every one is a
+       spare flop's clock (FLW-984). The floorplan check and the scan flush
+       leave out a flop whose clock is on a spare tie net and say how many.
+     - placement stage of run r12a (FLW-984, 157 pins); CI floorplan check
+       on it (6,388 of 6,388 chained, 157 free spares left out); ``make
+       own-scan``
+   * - R45
+     - serious
+     - The base of 1.1 signed off at 803,043 um² of cells. With the probe's
+       35,194 um² of spares (163 clusters) that is 838,237 um², over the base
+       configuration's ``cell_area_um2`` goal of 838,000 um² by 237 um².
+     - A dense point needs 30 registers of the four modules within reach,
+       not 20: 157 clusters and 33,898 um², about 1,060 um² under the goal on
+       the 1.1 figures.
+     - ``goals`` (cell area) of the 1.2 base sign-off
+   * - R46
+     - serious
+     - ECO one needs eight spare flops and eight ``nor3_1``, one of each per
+       cluster. Even on the full grid of the dense areas the eighth nearest
+       cluster of a point lies 150 to 200 um away, beyond the 120 um reach,
+       and the reach check measures only the nearest free spare.
+     - The ECO takes the nearest free spare at any distance and reports the
+       distance; the reach target is stated for the nearest spare only.
+       Whether the far spares cost timing is settled by the ECO's run.
+     - metal-only ECO one on the 1.2 base (distance of each chosen spare,
+       setup of the busy path, ``goals``)
+   * - R47
+     - serious
+     - An input kept on a driver under 0.2 ns may still take 60 um of wire,
+       about 0.02 pF or 0.09 ns on an ``sg13g2_buf_1``, and the isolating
+       ``buf_1`` in the cluster nearest the start pin may lie up to 100 um
+       from it.
+     - The wire is priced in slack for every driver (R39), and an isolation
+       buffer is taken only where its own input wire leaves the driver
+       0.3 ns; otherwise FLW-961 warns and the ECO's timing decides.
+     - metal-only ECO one on the 1.2 base
+   * - R48
+     - minor
+     - A spare far from a register, in the notch or on a macro keep-out is of
+       no use to an ECO.
+     - Checkerboard lattice of 100 um, its other grid points in the four
+       modules where changes are likely, a cluster on each register out of
+       reach, and points 8 um clear of the notch, halos and core edge. Every
+       register must lie within 120 um of a free spare of every type.
+     - ``make own-spares`` on the 1.2 base (reach, area, keep-outs);
+       ``make own-spares-selftest`` (a removed cluster must fail reach)
+   * - R49
+     - minor
+     - A jumper moves wire to the layer above, so a violation on Metal4
+       would need Metal5, which a metal-only change holds.
+     - Jumpers on the changed nets, and the ECO stops on any violation left.
+       Connecting a cluster's spare diode is not scripted.
+     - antenna check of the ECO's routing (``flow/eco_route.py``) and the
+       ``antenna`` check of each ECO sign-off
+   * - R50
+     - serious
+     - Each cluster holds one spare of each type, so a patch that needs
+       several of one type in one place (ECO two: 4 ``nand2_1``, 3
+       ``inv_1`` within about 40 um; ECO one: 8 flops and 8 ``nor3_1``)
+       cannot find them all within 120 um; a rule that stops at 120 um
+       would stop both changes most of the time.
+     - The ECO does not stop on distance. It takes the nearest free spare
+       of the type, prices the distance, and stops only when none is free.
+     - metal-only ECO runs on the 1.2 base (distance of every chosen spare)
+   * - R51
+     - serious
+     - Release 1.2 places the base again, so its clock tree and its figures
+       (the specification's clock tables, which the chip balances to) change.
+     - The RTL and the outline, macros, pins and grid stay as they are. The
+       clock tables of the specification and the integration notes follow
+       the 1.2 base, measured by the clock report.
+     - ``make own-clock`` on the 1.2 base; clock tables in
+       ``doc/specification.rst``
+   * - R52
+     - minor
+     - The area goal leaves about 1,060 um² for the rest of the base to
+       differ from 1.1; a 1% change in the repair and tree buffers is about
+       1,300 um².
+     - The count was cut to 157 clusters (R45); the base's sign-off holds
+       the goal.
+     - ``goals`` (cell area) of the 1.2 base sign-off
+   * - R53
+     - serious
+     - A hold fix after the metal-only routing can use only spare buffers, one
+       ``buf_1`` and one ``buf_4`` in each cluster, 53 to 82 ps a stage at the
+       fast corner.
+     - There is no hold step in the metal-only mode; the ECO's run and the
+       sign-off goal (+0.05 ns) show whether one is needed. A delay cell in
+       the dense clusters is the fix if a change needs more.
+     - hold of each metal-only ECO's sign-off
+   * - R54
+     - serious
+     - A spare flop 150 to 200 um from its leaf adds 40 to 56 ps at the slow
+       corner to every sink of a ``buf_4`` leaf, and base paths on that leaf
+       cannot be repaired in metal only.
+     - The flop's choice counts twice its clock wire to the nearest leaf of
+       its branch with room, and the ECO reports each clock wire.
+     - metal-only ECO one on the 1.2 base (clock wires in the ECO report,
+       hold and setup at sign-off, ``make own-clock``)
+   * - R55
+     - minor
+     - ``RESET_B`` of a new flop could land on a reset-tree net already at 8
+       loads.
+     - The nearest equivalent net with fewer than 8 loads is taken, as for
+       every patch input.
+     - ``electrical`` (fanout) of each ECO's sign-off
+   * - R56
+     - minor
+     - The tie cells carry 8, 8, 8 and 7 inputs, so re-tying a spare input
+       to the other value within the cluster overloads a tie cell.
+     - A constant input stays on its tie net where the value is right, and
+       otherwise takes the nearest spare tie net of the value with room, in
+       any cluster.
+     - ``electrical`` (fanout) of each ECO's sign-off
+   * - R57
+     - minor
+     - The specification's scan and clock sections say every flop is on a
+       chain and every clock net runs on Metal4 and Metal5, which the free
+       spare flops and an ECO's clock wires on Metal2 to Metal4 break.
+     - The specification states both exceptions (Spare cells).
+     - CI floorplan check; ``frozen`` of each ECO (held layers)
+   * - R58
+     - minor
+     - Nothing keeps the spares at their legal places once the tree and the
+       repairs legalize new cells, and the reach margin is a few um.
+     - The spare cells are made FIRM before the tree (FLW-985), so later
+       legalization leaves them.
+     - tree stage of run r12a; ``make own-spares`` on the routed base

@@ -455,7 +455,9 @@ The plan is as follows.
    * - wires
      - Every clock net is routed on Metal4 (vertical) and Metal5
        (horizontal), a quarter of Metal2's resistance per micron, and the
-       estimates use those layers for clock wires. A rule of double width and
+       estimates use those layers for clock wires. A metal-only ECO routes
+       the clock wire of a spare flop that it uses on Metal2 to Metal4, since
+       Metal5 is held. A rule of double width and
        spacing on the nets above the leaves is in the flow but off, since the
        global router stopped on it in the incremental routes of the balancing.
    * - after routing
@@ -532,7 +534,9 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop (``sg13g2_sdfrbp_1``) on one of eight chains of about
-equal length, stitched by location after placement. The ``clk_reg`` flops sit at
+equal length, stitched by location after placement. The free spare flops of
+the base (Floorplan, Spare cells) are the exception: their clock and scan
+inputs are tied, and an ECO that uses one puts it on a chain. The ``clk_reg`` flops sit at
 the head of one chain, joined to its ``clk_core`` flops through a lockup latch
 (``sg13g2_dllrq_1``). No chain ends on a synchronizer's first stage. The scan
 ports are declared in the RTL, ``scan_out`` tied low, and the flow connects
@@ -609,6 +613,213 @@ they cross the macros' Metal4 supply pins. Over the standard cells they would
 leave no room for the via stacks from the rails up to TopMetal1, since a
 stack cannot land its Metal5 pad beside a stripe. TopMetal2 is left to the chip. Signals use Metal1 to
 Metal5.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base carries clusters of spare cells, so that a later
+functional change can be made on the metal masks alone (Engineering changes,
+Spare cells). Every cluster holds the same mix, chosen from the two ECOs of
+release 1.1. In metal-only mode a patch is synthesized again onto the spare
+types only, so the mix must be a complete set of small gates rather than a
+copy of what the 1.1 patches used. ECO two added ``nand3_1``, ``o21ai_1``,
+``nand2_1``, ``and2_1``, ``a21o_1`` and one flop. ECO one added 3 ``a22oi_1``,
+1 ``a21oi_1``, 1 ``nand2_1``, 3 ``nand3_1``, 1 ``inv_1``, 8 ``nor3_1`` and 8
+flops, and 2 ``buf_1`` to isolate a start net. A ``nand3_1``, ``and2_1`` or
+``a21o_1`` becomes two or three spare gates.
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - cell (``sg13g2_``)
+     - count
+     - area (um²)
+     - use
+   * - ``sdfrbp_1``
+     - 1
+     - 68.95
+     - new register, the design's scan flop with reset
+   * - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - 7.26 each
+     - two-input logic
+   * - ``nor3_1``
+     - 1
+     - 9.07
+     - three-input terms (ECO one's next-state gates)
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 9.07 each
+     - and-or and or-and terms
+   * - ``a22oi_1``
+     - 1
+     - 10.89
+     - two-way select terms
+   * - ``inv_1``
+     - 1
+     - 5.44
+     - inversion
+   * - ``mux2_1``
+     - 1
+     - 18.14
+     - select, enables
+   * - ``xor2_1``
+     - 1
+     - 14.52
+     - compare and parity
+   * - ``buf_1``
+     - 1
+     - 7.26
+     - hold delay, isolation of a start net
+   * - ``buf_4``
+     - 1
+     - 14.52
+     - a long new wire
+   * - ``antennanp``
+     - 1
+     - 5.44
+     - antenna diode for a changed net
+   * - ``tielo``, ``tiehi``
+     - 3, 1
+     - 7.26 each
+     - the cluster's own tie cells
+
+A cluster is 17 cells and 215.9 um² (57.1 um of row). Its cells are placed on
+three rows of about 21 um, 11.34 um tall in all, centred on the cluster's
+point, and detailed placement legalizes them.
+
+Every spare input is tied, 8 inputs a tie cell at most, which is the Liberty
+fanout limit that sign-off holds every output to. The cluster has 31 signal
+inputs, because the diode's pin counts as one. They are taken in the mix's
+order, three ``sg13g2_tielo`` for the first 24 and one ``sg13g2_tiehi`` for the
+last 7 (``A1`` and ``S`` of the mux, both XOR inputs, the two buffers and the
+diode). The spare flop's ``CLK``, ``D``, ``RESET_B``, ``SCD`` and ``SCE`` are all
+low, so its reset is held and its clock is still. Tie cells are never shared
+between clusters, so an ECO that uses a spare changes wires in one cluster
+only.
+
+Spare gates, diodes, tie cells and tie nets are ``dont_touch``, so that repair
+and the placer's resizing leave them alone. The flag is set after
+``global_connect``, because ``global_connect`` skips ``dont_touch`` cells
+(ODB-0383) and would leave them without supply. Spare flops are not
+``dont_touch``, since a ``dont_touch`` flop stops the tree builder (ODB-0370).
+Their clock pin is tied, so the tree builder does not see them anyway.
+
+Cluster places
+^^^^^^^^^^^^^^
+
+Spares are denser where changes are likely: the segmenter and the busy path,
+the logger and its status bits, the register file and the register port
+(``u_segmenter``, ``u_burst_logger``, ``u_registers``, ``u_register_port``).
+Elsewhere a sparse grid covers every register. The points are chosen on the
+global placement, as follows.
+
+#. A checkerboard lattice of pitch 100 um, which is every second point of a
+   100 um grid. The diamonds of 100 um (width plus height) around its points
+   tile the plane, so every point of the core lies within 100 um of one. A
+   point is kept where a register lies within that reach.
+#. The other points of the grid where at least 30 registers of the four
+   modules lie within reach.
+#. A cluster on each register that is still out of reach.
+
+A point is kept 8 um clear of the notch, of each macro's 10 um halo and of
+the core's edge, and moves to the nearest clear place otherwise. The rows are
+cut at the halos and absent from the notch, so legalization keeps every spare
+cell off both. No point lies in the notch or on a macro keep-out.
+
+The reach target is 120 um from every register to a free spare of every
+type. The lattice gives 100 um, and the remaining 20 um covers the cluster's
+own spread (a cell centre lies up to about 13 um from its point) and about
+5 um of legalization. Note that the full grid in the dense areas does not
+shorten the longest distance, which stays 100 um. It doubles the number of
+clusters near a point. Within 120 um of any point lie 2 to 5 clusters on the
+full grid (2.9 on average) and 1 to 4 on the lattice (1.4). The eighth
+nearest cluster lies 150 to 200 um away on the full grid and 200 to 300 um on
+the lattice, which matters for a change that needs eight spares of one type.
+
+Counts and cost
+^^^^^^^^^^^^^^^
+
+The figures of release 1.1 come from a probe of the spare placement on the
+global placement of that release. The 1.2 base figures come from its own
+placement run and are not measured yet.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - figure
+     - probe on the 1.1 placement
+     - base of release 1.2 (run r12a)
+   * - clusters (lattice, dense, out of reach)
+     - 157 (118, 24, 15)
+     - pending
+   * - spare cells
+     - 2,669
+     - pending
+   * - spare area
+     - 33,898 um², 4.22% of 803,040 um² of standard cells
+     - pending
+   * - leakage, typical corner
+     - 376 nW
+     - pending
+   * - worst distance to a free spare of every type
+     - not measured
+     - pending
+
+The target is at most 5% of the standard-cell area. The base configuration's
+goal on ``cell_area_um2`` is 838,000 um², and the base of release 1.1 signed
+off at 803,043 um². At 20 registers for a dense point the probe gave 163
+clusters and 35,194 um², which would have been 838,237 um² in all, 237 um²
+over the goal. At 30 registers six dense points go (157 clusters,
+33,898 um²), which leaves about 1,060 um² of the goal for the rest of the
+base to differ from release 1.1.
+
+Leakage is taken from the typical Liberty (1.2 V, 25 C) in the state that the
+ties give each cell. The tie cells have no state table, so their default
+value is used. The flop's only entry with ``RESET_B`` low also names ``Q``
+high, which the held reset cannot give, and we take it because its inputs
+match (705.8 pW against the default 825.0 pW). With every cell at its default
+value the clusters leak 415 nW.
+
+.. list-table:: Leakage of one cluster (pW, typical)
+   :header-rows: 1
+
+   * - cell
+     - tied inputs
+     - leakage
+   * - ``sdfrbp_1``
+     - all low
+     - 705.8
+   * - ``nand2_1``, ``nor2_1``, ``nor3_1``
+     - all low
+     - 49.1, 87.1, 133.7
+   * - ``a21oi_1``, ``o21ai_1``, ``a22oi_1``
+     - all low
+     - 92.6, 81.5, 98.2
+   * - ``inv_1``
+     - low
+     - 43.5
+   * - ``mux2_1``
+     - ``A0`` low, ``A1`` and ``S`` high
+     - 274.3
+   * - ``xor2_1``
+     - both high
+     - 194.6
+   * - ``buf_1``, ``buf_4``
+     - high
+     - 106.6, 291.9
+   * - ``antennanp``
+     - high
+     - 4.3
+   * - 3 ``tielo``, 1 ``tiehi``
+     - none
+     - 173.5, 58.1
+   * - cluster
+     -
+     - 2,394.9
+
+The spares draw no clock power in the base, because no spare flop is a sink
+of the tree.
 
 Budgets
 -------

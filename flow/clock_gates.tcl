@@ -41,4 +41,15 @@ foreach gate [instances_of_master sg13g2_slgcp_*] {
   incr moved
 }
 utl::info FLW 948 "Moved $moved clock gates to their registers."
+
+# Spare cells keep their legal places from here on, since their reach from
+# the registers is measured on the placed base
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+utl::info FLW 985 "$spares spare cells made FIRM."
 detailed_placement

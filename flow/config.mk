@@ -55,7 +55,7 @@ $(STAGE_RESULTS)/1_synth.odb: $(FLOW_DIR)/synth_report.tcl $(FLOW_DIR)/setup.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/setup.tcl
 $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/rows.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/floorplan.mk
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/place.mk $(FLOW_DIR)/place.tcl $(FLOW_DIR)/tie_share.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/place.mk $(FLOW_DIR)/place.tcl $(FLOW_DIR)/tie_share.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/place.mk
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/place.mk $(FLOW_DIR)/place_repair.tcl $(FLOW_DIR)/place_checks.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.mk $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/clock_probe.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/set_rc.tcl

@@ -1,5 +1,5 @@
-# After global placement: port buffers to their pins, the scan chains, then
-# shared tie cells
+# After global placement: port buffers to their pins, the scan chains, the
+# shared tie cells, then the spare cells
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -40,3 +40,4 @@ utl::info FLW 907 "Moved $moved port buffers to their pins."
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/tie_share.tcl
+source $::env(FLOW_DIR)/spares.tcl

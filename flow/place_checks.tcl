@@ -28,6 +28,28 @@ sta::redirect_string_begin
 check_setup -verbose
 set report [sta::redirect_string_end]
 puts $report
+
+# The spare flops' clock pins are tied (spares.tcl), so they alone may be
+# reported unclocked
+set unclocked {}
+set others {}
+set listing 0
+foreach line [split $report "\n"] {
+  if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unclocked $pin
+  } else {
+    set listing 0
+    lappend others $line
+  }
+}
+set spare_pins [lsearch -all -inline -regexp $unclocked {^spare_\d+_sdfrbp_1_\d+/CLK$}]
+set report [join $others "\n"]
+if {[llength $spare_pins] != [llength $unclocked]} {
+  utl::error FLW 906 "check_setup reports unclocked pins other than the spare flops' clocks."
+}
+utl::info FLW 984 "[llength $spare_pins] unclocked pins, all of them spare flops' clocks."
 if {[regexp {Warning} $report]} {
   utl::error FLW 906 "check_setup is not clean."
 }

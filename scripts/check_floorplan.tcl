@@ -408,8 +408,14 @@ proc scan_sinks {net} {
   return $sinks
 }
 
-set scan_flops [by_master sg13g2_sdfrbp_1]
-set all_flops [llength [by_master sg13g2_*df*]]
+# Free spare flops, clocked from a spare cluster's tie net, are on no chain
+proc free_spare {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  return [expr {$clock ne "NULL" && [string match spare_*_tie_net_* [$clock getName]]}]
+}
+set scan_flops [lmap inst [by_master sg13g2_sdfrbp_1] {expr {[free_spare $inst] ? [continue] : $inst}}]
+set free_spares [expr {[llength [by_master sg13g2_sdfrbp_1]] - [llength $scan_flops]}]
+set all_flops [expr {[llength [by_master sg13g2_*df*]] - $free_spares}]
 set lengths {}
 set chained 0
 set chain_faults {}
@@ -462,7 +468,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 result [expr {$chained == [llength $scan_flops] && $chained == $all_flops}] "every flop a scan flop on a chain" \
-  "$chained chained of [llength $scan_flops] scan flops and $all_flops flops"
+  "$chained chained of [llength $scan_flops] scan flops and $all_flops flops ($free_spares free spare flops left out)"
 result [expr {$longest - $shortest <= max(8, $longest / 50)}] "chain balance" "8 chains of $lengths"
 result [expr {[llength $chain_faults] == 0}] "chain ends, lockup and clocks" \
   [expr {[llength $chain_faults] ? $chain_faults : "chain 0 clk_reg then lockup latch then clk_core, each synchronizer stage followed by the stage it feeds"}]

@@ -126,13 +126,20 @@ set chained 0
 foreach members $chains {
   incr chained [llength $members]
 }
+# Free spare flops have their clock on a spare cluster's tie net
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[is_flop [$inst getMaster]]} {
-    incr flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match spare_*_tie_net_* [$clock getName]]} {
+      incr spares
+    } else {
+      incr flops
+    }
   }
 }
-puts "scan registers: $flops, in chains: $chained"
+puts "scan registers: $flops, in chains: $chained, free spare flops left out: $spares"
 if {$chained != $flops} {
   incr failures
 }

@@ -16,10 +16,11 @@ XPROP_SOURCES ?=
 CLOCK_REPORT = CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/clock_report.tcl
 
-.PHONY: own-checks own-scan own-xprop own-topmetal2 own-clock own-ir-sources \
-	own-selftest own-scan-selftest own-xprop-selftest own-topmetal2-selftest own-clock-selftest
+.PHONY: own-checks own-scan own-xprop own-topmetal2 own-clock own-spares own-ir-sources \
+	own-selftest own-scan-selftest own-xprop-selftest own-topmetal2-selftest own-clock-selftest \
+	own-spares-selftest
 
-own-checks: own-scan own-xprop own-topmetal2 own-clock
+own-checks: own-scan own-xprop own-topmetal2 own-clock own-spares
 
 # Scan flush through every chain of the newest stitched database
 own-scan:
@@ -53,13 +54,26 @@ own-clock:
 	cat $(OWN)/clock_report.txt; \
 	exit $$failed
 
+# Spare cells within reach of every register, their area and keep-outs
+SPARE_DB ?= $(RESULTS)/6_final.odb
+SPARE_CHECK = openroad -exit -no_init scripts/spare_reach.tcl
+
+own-spares:
+	mkdir -p $(OWN)
+	rm -f $(OWN)/spare_reach.txt
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(OWN)/spare_reach.txt $(SPARE_CHECK) > $(OWN)/spare_reach.log 2>&1 || \
+		{ cat $(OWN)/spare_reach.txt 2> /dev/null || tail -20 $(OWN)/spare_reach.log; exit 1; }
+	cat $(OWN)/spare_reach.txt
+	grep -q "^SPARE PASS$$" $(OWN)/spare_reach.txt
+
 # Feed points for signoff's [power] table, from the placed database
 own-ir-sources:
 	mkdir -p $(OWN)
 	IR_DB=$(RESULTS)/3_place.odb IR_TOML=$(OWN)/ir_sources.toml openroad -exit -no_init scripts/ir_sources.tcl
 
 # Planted faults
-own-selftest: own-scan-selftest own-xprop-selftest own-topmetal2-selftest own-clock-selftest
+own-selftest: own-scan-selftest own-xprop-selftest own-topmetal2-selftest own-clock-selftest \
+	own-spares-selftest own-masks-selftest
 
 # One chain connection skips a register, so that chain shifts one cycle short
 own-scan-selftest:
@@ -102,6 +116,24 @@ own-clock-selftest:
 	grep -q "^FAIL slew " $(OWN)/clock_fault_added.txt
 	@echo "clock report failed on the downsized clock buffers"
 
+# The spare cluster nearest one register is removed. Against a run on the
+# real database, the report must add a reach failure.
+own-spares-selftest:
+	mkdir -p $(OWN)
+	rm -f $(OWN)/spare_fault.odb $(OWN)/spare_fault_base.txt $(OWN)/spare_fault.txt
+	FAULT_IN=$(SPARE_DB) FAULT_OUT=$(OWN)/spare_fault.odb openroad -exit -no_init scripts/spare_reach_fault.tcl \
+		> $(OWN)/spare_fault_plant.log 2>&1
+	grep "^planted: " $(OWN)/spare_fault_plant.log
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(OWN)/spare_fault_base.txt $(SPARE_CHECK) > $(OWN)/spare_fault_base.log 2>&1 || true
+	grep -q "^SPARE " $(OWN)/spare_fault_base.txt
+	! SPARE_DB=$(OWN)/spare_fault.odb SPARE_REPORT=$(OWN)/spare_fault.txt $(SPARE_CHECK) > $(OWN)/spare_fault.log 2>&1
+	comm -13 <(grep -o "^FAIL reach [^:]*" $(OWN)/spare_fault_base.txt | sort) <(grep -o "^FAIL reach [^:]*" $(OWN)/spare_fault.txt | sort) \
+		> $(OWN)/spare_fault_added.txt
+	grep "^FAIL reach " $(OWN)/spare_fault.txt
+	test -s $(OWN)/spare_fault_added.txt
+	grep -q "^SPARE FAIL$$" $(OWN)/spare_fault.txt
+	@echo "spare check failed on the removed cluster"
+
 # Own checks on an ECO revision's database: scan flush, four-state test of
 # the patched RTL, TopMetal2, clock report against the frozen tree's figures,
 # and the views check
@@ -118,4 +150,29 @@ own-checks-eco:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(ECO_RESULTS)/6_final.gds || status=1; \
 	$(MAKE) own-clock OWN=$(OWN)/$(REV) CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) views-check VIEWS_REVISION=$(REV) VIEWS_RESULTS=$(ECO_RESULTS) || status=1; \
+	$(MAKE) own-masks REV=$(REV) || status=1; \
 	exit $$status
+
+# Masks that a metal-only revision changes against the revision before, from
+# the two routed DEFs; the layers held by its [frozen] table must not change
+HELD_MASKS = Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+MASK_START_eco2 = $(RESULTS)/6_final.def
+MASK_START_eco = $(CURDIR)/build/eco/eco2/results/ihp-sg13g2/chalawan_lbt/eco2/6_final.def
+
+.PHONY: own-masks own-masks-selftest
+own-masks:
+	test -n "$(REV)"
+	mkdir -p $(OWN)/$(REV)
+	$(PYTHON_EXE) scripts/mask_diff.py $(MASK_START_$(REV)) $(ECO_RESULTS)/6_final.def --held "$(HELD_MASKS)" \
+		| tee $(OWN)/$(REV)/masks.txt
+
+# One Metal5 wire of the base moved by 1 um must fail the held masks
+own-masks-selftest:
+	mkdir -p $(OWN)
+	line=$$(grep -n "NEW Metal5 ( " $(RESULTS)/6_final.def | head -1 | cut -d: -f1); \
+	test -n "$$line"; \
+	sed "$${line}s/NEW Metal5 ( \([0-9]*\)/NEW Metal5 ( 1000\1/" $(RESULTS)/6_final.def > $(OWN)/masks_fault.def
+	! $(PYTHON_EXE) scripts/mask_diff.py $(RESULTS)/6_final.def $(OWN)/masks_fault.def --held "$(HELD_MASKS)" \
+		> $(OWN)/masks_fault.log
+	grep -q "^FAIL held masks changed: Metal5$$" $(OWN)/masks_fault.log
+	@echo "mask comparison failed on the moved Metal5 wire"
