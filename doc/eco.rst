@@ -35,8 +35,9 @@ specification and interface) that ``make`` applies to a copy under
 ECO two is made first, so that it can be delivered alone if the customer's
 lab does not approve the burst-end rule. Every revision gets its own hand-off
 views, and without that approval the ECO-two revision is the one delivered.
-Each change is measured against its own start database, so each one moves at
-most 300 instances.
+Each change is measured against its own start database. From release 1.2
+each is a metal-only change on the spare cells of the base, and adds,
+removes, moves or resizes no instance.
 
 ECO two: sticky log-overrun flag
 --------------------------------
@@ -179,6 +180,131 @@ the existing logic, in edge k+5. ``lbt_busy`` still follows the
 window-closing beat after six cycles against the bound of seven, and the
 seventh cycle stays unused.
 
+Spare cells
+-----------
+
+From release 1.2 the base carries clusters of spare cells (Specification,
+Floorplan, Spare cells), and a change can then be made on the metal masks
+alone. The patch is synthesized again onto the spare types only, each patch
+cell takes a free spare, and the change is confined to Metal1 to Metal4 and
+Via1 to Via3. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held
+(the configuration's ``[frozen]`` ``layers``), and so are the base layers
+(``base_layers`` under ``keep``). No cell is added or moved. The 1.1 changes in
+spare terms, with each ``nand3_1``, ``and2_1`` and ``a21o_1`` mapped directly
+onto ``nand2_1`` and ``inv_1`` (or ``a21oi_1`` and ``inv_1``), are:
+
+.. list-table:: Spares used by the 1.1 changes
+   :header-rows: 1
+
+   * - change
+     - spare cells
+     - clusters at least
+   * - ECO two
+     - 1 flop, 4 ``nand2_1``, 3 ``inv_1``, 1 ``a21oi_1``, 1 ``o21ai_1``
+     - 4
+   * - ECO one
+     - 8 flops, 8 ``nor3_1``, 7 ``nand2_1``, 4 ``inv_1``, 3 ``a22oi_1``,
+       1 ``a21oi_1``, 2 ``buf_1``
+     - 8
+
+Clock, reset and scan of a spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flop's clock is tied low in the base, and the ECO connects it. We
+chose this over a flop clocked from a leaf and stitched into a chain in the
+base for three reasons.
+
+- The spares are no sinks of the tree, so the base's clock power, skew,
+  balancing and hold repair are those of the design alone. Clocked, the 157
+  spare flops of the 1.1 probe would be 2.6% more sinks on 6,388 registers
+  and would draw about 0.7 mW at the typical corner (about 4.3 uW each, from
+  0.021 pJ of internal energy a cycle in the Liberty and about 8 fF of pin
+  and wire). The 1.1 base left 0.2 mW under the 55.2 mW power goal.
+- A flop clocked in the base is fixed there to one domain (``clk_core`` or
+  ``clk_reg``) and to one branch. A new register of an ECO instead joins
+  exactly the branch that its RTL gives it, gated or free. ECO one's eight
+  ``low_pending`` flags each sit behind their channel's segmenter clock gate,
+  and on a free-running spare each would need an enable multiplexer built
+  from spare gates.
+- Only the flops that an ECO uses become new sinks, and the configuration's
+  ``[frozen]`` ``clock_tree`` lists those under ``except``.
+
+The cost is a new sink on an existing leaf and a new clock wire on Metal2 to
+Metal4. The leaf must have fewer than 8 sinks (the fanout limit), as in
+step 4 below. Each 100 um of new wire is about 0.02 pF with the flop's clock
+pin, and it delays every sink of an ``sg13g2_buf_4`` leaf by about 25 ps at
+the slow corner (12 ps behind an ``sg13g2_buf_8``). The clock report measures
+that against the 50 ps allowances of the specification's clock tree figures.
+
+The ECO connects ``RESET_B`` to the nearest net of the reset tree of the
+register's own domain. It puts the flop into the nearest chain position of
+its clock domain, where the next register's scan input moves to the flop's
+output, and takes scan enable from the nearest scan-enable net with room,
+under the rules of step 5. The own scan flush then runs through every chain.
+
+The ECO clears ``dont_touch`` on each spare that it uses. That is an attribute
+and changes no mask. A pin cannot leave a ``dont_touch`` net either
+(ODB-0372), so the flag is also cleared on the tie net of each pin that
+moves, and set again after the edits, because the cluster's other spares
+still hang on that net.
+
+Choosing a spare
+~~~~~~~~~~~~~~~~
+
+Each patch cell first gets a place as in release 1.1, the mean of what it
+connects to, in rounds. It then takes the nearest free spare of its type.
+ECO one of 1.1 shows why distance alone is not enough. A patch input joined
+a decision net of the segmenter 226 um from its loads, and the base path
+through that net lost 0.75 ns. A metal-only change cannot add a buffer of its
+own there, so the choice must avoid such a wire.
+
+The rule therefore prices the wire in slack. A patch input that joins a
+start net costs that net's driver about 0.004 ns for each micrometre of new
+wire, from the spare to the net's nearest start pin (``ECO_WIRE_NS_PER_UM``).
+That is about 0.2 fF/um on an ``sg13g2_buf_1`` (4.4 ns/pF at the slow
+corner), doubled for the slower edge at the next gates and rounded up, and
+it matches the 1.1 loss: 0.75 ns on two wires of 226 and 281 um. Where the
+driver's setup slack in the start database, less that cost, falls under
+0.3 ns (``ECO_CRITICAL_NS``), the spare's cost counts that wire four times
+over, so a nearer spare wins. A flop's cost also counts twice its clock wire
+to the nearest leaf of its branch with room, since that wire loads the
+leaf's other sinks.
+
+Where the chosen spare still leaves a driver under 0.3 ns, the input is
+taken through a free spare ``buf_4`` (or ``buf_1``) nearest that net's start
+pin, one buffer for each such start net, so that the long wire hangs on the
+spare buffer and not on the driver. If no spare buffer lies near enough to
+help, the script warns (FLW-961) and connects the input directly. The
+spare's distance from its first place, each clock wire and each isolation
+are written to the ECO's report.
+
+The script takes the nearest free spare of a type at any distance, and stops
+(FLW-960) only if no free spare of that type is left. The spare plan is then
+corrected for the next base, and the ECO never places a new cell instead.
+The reach target bounds the distance to the nearest spare of each type, not
+to the second or the eighth, so a change that needs several spares of one
+type in one place takes some from clusters farther out. ECO one's eight
+flops are such a case (Specification, Cluster places).
+
+Antennas
+~~~~~~~~
+
+The changed nets are routed on Metal2 to Metal4 only, and no new diode can
+be placed. Router jumpers come first (``repair_antennas -jumper_only`` after
+the global route of the changed nets). A jumper moves part of the wire to
+the layer above, so only a violation on Metal2 or Metal3 can be jumped inside
+the allowed layers. If a violation remains, the script stops. Each cluster
+holds a spare diode (``sg13g2_antennanp``) for that case, tied in the base;
+connecting it is not yet scripted, since neither change has needed it.
+
+Cost of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change adds no area and no leakage, since the spares are
+already in the base, and a used spare leaks about as much as a tied one. It
+adds clock power only for the flops it clocks, and the delay of each leaf it
+loads as given above.
+
 Making each change
 ------------------
 
@@ -187,77 +313,75 @@ of the revision before and:
 
 1. synthesizes the patched copy with the base synthesis settings, which keep
    ``below_low_pending``;
-2. adds the new flops and their next-state logic, moves the loads named in
-   ``substitutions.txt`` and adds the OR term of ECO two, and checks that
-   the next-state function of every register in ``registers.txt`` matches
-   the new netlist and that no other one changed;
-3. places the new cells in free sites near their loads, with every other
-   cell locked;
+2. finds the new flops and their next-state logic, the loads named in
+   ``substitutions.txt`` and the OR term of ECO two, checks that the
+   next-state function of every register in ``registers.txt`` matches the
+   new netlist and that no other one changed, and maps the combinational
+   patch again onto the spare types alone (``eco_patch.py --spare-types``),
+   after which the simulation check runs on the mapped patch;
+3. gives each patch cell a first place, the mean of what it connects to, and
+   then a free spare of its type, flops first, as in Choosing a spare above.
+   A spare leaves its tie net pin by pin, and a constant input stays on its
+   tie net where the value is right, or takes the nearest spare tie net of
+   that value with room;
 4. hangs each new flop on a clock leaf of its own clock, as the new netlist
    gives it: ``low_pending`` of channel c on a leaf of
-   ``u_segmenter.g_bank[c].u_clock_gate``, but not the leaf of that
-   channel's ``busy_state`` (an ``lbt_busy`` port flop), and ``log_overrun``
-   on an ungated ``clk_core`` leaf. Only a leaf with 7 sinks or fewer is
-   taken, and the script stops if there is none;
-5. makes each new flop an ``sg13g2_sdfrbp_1``, connects ``RESET_B`` to a
-   buffer of the core reset tree and ``SE`` to a buffer of the ``scan_en``
-   tree with spare fanout, and inserts it into a chain between two
-   ``clk_core`` flops, never beside the ``clk_reg`` head, the lockup latch or
-   a synchronizer's first stage. It writes the new chain order for the scan
-   shift simulation;
-6. routes the changed nets incrementally, repairs antennas, extracts, and
-   times the ECO's pins and the whole design at every corner on the
-   extraction scaled per corner as sign-off reads it (capacitance x1.12 at
-   the slow corner, x0.88 at the fast one);
-7. where the design's setup slack comes within 0.2 ns (the configurations'
-   goal is +0.15 ns), gives each input of a patch cell that joins a start
-   net whose driver has less than 0.2 ns its own ``sg13g2_buf_1`` at that
-   net's start pin nearest the patch cell, so that the new wire hangs on the
-   buffer and not on the start driver; it then places, routes and times
-   again. The timer's own setup repair cannot serve, since it may neither
-   resize start cells nor buffer the held nets;
-8. where the ECO's hold slack comes within 0.06 ns (goal +0.05 ns), puts
-   delay buffers on the changed nets only, every other net held;
-9. reports any remaining miss (FLW-955), fills, and counts the cells
-   moved, added and removed against the start.
+   ``u_segmenter.g_bank[c].u_clock_gate``, but not the leaf of a port flop
+   such as ``busy_state``, and ``log_overrun`` on an ungated ``clk_core``
+   leaf. Only a leaf with 7 sinks or fewer is taken, and the script stops if
+   there is none;
+5. connects ``RESET_B`` to the nearest net of the core reset tree with room
+   and ``SCE`` to the nearest ``scan_en`` net with room, and inserts the flop
+   into a chain between two ``clk_core`` flops, never beside the ``clk_reg``
+   head, the lockup latch or a synchronizer's first stage. It writes the new
+   chain order for the scan shift simulation;
+6. routes the changed nets in a scratch session from the DEF
+   (``flow/eco_route.py``). Every other net becomes a special net with its
+   shapes near the change as fixed wires, so that the router moves none of
+   them, and the changed nets are routed on Metal2 to Metal4 only. A changed
+   net with no shape on a held layer is routed again whole. One with such
+   shapes keeps them: the branches that led only to pins it lost are cut
+   back, and the pins it gained are routed to its kept pin nearest them. The
+   script stops if a cut would reach a held layer, if antenna violations
+   remain after jumpers, or if the router leaves a DRC violation;
+7. writes the new wires into the database (``flow/eco_splice.py``), checks
+   that no changed net's shapes on a held layer differ from the start, and
+   reads the database back through DEF to check that every changed net
+   carries exactly the spliced shapes;
+8. extracts, and times the ECO's pins and the whole design at every corner
+   on the extraction scaled per corner as sign-off reads it (capacitance
+   x1.12 at the slow corner, x0.88 at the fast one), and warns (FLW-955)
+   where setup is under +0.15 ns or hold under +0.05 ns;
+9. counts the cells moved, added and removed against the start, and stops
+   (FLW-962) unless all three are zero.
 
-Steps 7 and 8 run only when their trigger is met, so a revision that needs
-neither is routed exactly as before them. On release 1.1, ECO two needs
-neither (design setup +0.255 ns, ECO hold +0.171 ns after routing); ECO one
-needs step 7: its patch cells ``eco_cell_13`` and ``eco_cell_19`` join two
-decision nets of the segmenter 200 um or more from their loads, which put
-about 0.05 and 0.07 pF on a ``sg13g2_nor2_2`` and a ``sg13g2_buf_1`` and
-took the base path from ``u_segmenter.decision_channel[0]`` to
-``u_segmenter.g_bank[3].windows[1]`` from +0.871 ns to +0.118 ns (run r11g,
-sign-off extraction).
+The filler cells stay as they are, and no metal fill is drawn by the flow,
+so nothing is filled again. There is no hold or setup step after routing: a
+metal-only change can only use more spares there, and neither ECO has needed
+one (runs/eco_r12.rst). The cell-adding mode of release 1.1, with its setup
+and hold steps, is gone from the script. It serves changes made before the
+base's masks, and release 1.1 keeps it at its own commit.
 
-On the routed base every segmenter bank gate drives 16 leaves of 5 or 6
-sinks, one of which carries ``busy_state``. The leaves of the sticky status
-bits near the logger hold 8, so ``log_overrun`` needs another one nearby,
-such as ``clknet_leaf_197_clk_core_regs`` (4 sinks) or
-``clknet_leaf_234_clk_core_regs`` (6).
-
-Each configuration starts from the routed database of the revision before
-and keeps, in its ``[frozen]`` table, the ports, pins, pin order, outline,
-clock tree and placement, with the new flops excepted as clock sinks. A goal
-holds ``cells_moved + cells_removed`` to 300, since a removed and re-added
-cell is a moved one. The expected figures, from the logic above and before
-any repair buffers, are:
+On the routed base every segmenter bank gate drives leaves of up to 8 sinks,
+one of which carries ``busy_state``. Each configuration starts from the
+routed database of the revision before and keeps, in its ``[frozen]`` table,
+the ports, pins, pin order, outline, clock tree, placement and base layers,
+and the wires, vias and fill of Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2, with the spare flops that the change clocks excepted as clock
+sinks. Goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` to zero. The expected figures are:
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - cells added
-     - cells removed
-     - cells moved
+     - spares used
+     - cells added, removed, moved, resized
    * - ECO two
-     - about 5 (1 flop)
-     - 0
+     - about 9 (1 flop)
      - 0
    * - ECO one
-     - about 25 (8 flops)
-     - 0
+     - about 27 (8 flops), and isolation buffers
      - 0
 
 Verification

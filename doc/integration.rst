@@ -410,9 +410,42 @@ The block is delivered in three revisions. Each engineering change is made on
 the routed database of the revision before, with the outline, pins, power
 grid, feed points and clock tree frozen, so the figures above hold for all
 three. The exception is the chain lengths, because every new flop joins the
-nearest chain. ECO two adds one flop and ECO one eight more. No change adds or
-removes a port, and the netlist, GDS, parasitics and timing models are each
-revision's own.
+nearest chain. ECO two uses one spare flop of the base and ECO one eight more.
+No change adds or removes a port, and the netlist, GDS, parasitics and timing
+models are each revision's own.
+
+From release 1.2 both changes are metal-only. The base carries clusters of
+spare cells, and each change is made from them, with no instance added,
+removed, moved or resized. The sign-off configuration of each change holds
+its base layers (every cell and filler cell in place) and every wire, via and
+fill shape of Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 to its
+start database, so the masks that a change may touch are these:
+
+.. list-table:: Masks of each revision against the base (release 1.2)
+   :header-rows: 1
+
+   * - revision
+     - masks that may change
+     - masks held by sign-off
+   * - ECO two
+     - Metal1 to Metal4, Via1 to Via3
+     - every base layer (front end, Cont), Via4, Metal5, TopVia1, TopMetal1,
+       TopVia2, TopMetal2
+   * - ECO one (on ECO two)
+     - Metal1 to Metal4, Via1 to Via3
+     - as for ECO two
+
+The masks that each change actually touches, layer by layer, are in its run
+record (``runs/eco_r12.rst``).
+
+A further metal-only change is made the same way: its RTL patch goes into
+``eco/`` beside the others, ``make`` synthesizes the patched copy and
+``flow/eco.tcl`` maps the patch onto the free spares of the latest revision,
+routes the changed nets on Metal2 to Metal4 with every other wire held, and
+stops if a spare type runs out or a held layer would change. Its own
+sign-off configuration keeps the same ``[frozen]`` table and goals. Each
+spare used is gone for later changes; ``make own-spares`` with ``SPARE_DB``
+on the latest database reports the reach of the spares still free.
 
 .. list-table::
    :header-rows: 1

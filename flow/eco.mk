@@ -27,7 +27,20 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(ECO_HOME)/$(1)/src/design.json \
 	NUM_CORES=$(ECO_CORES)
 
-ECO_SCRIPTS = $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/eco_slack.tcl $(CURDIR)/flow/corner_spef.tcl $(CURDIR)/scripts/eco_patch.py
+ECO_SCRIPTS = $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/eco_slack.tcl $(CURDIR)/flow/corner_spef.tcl $(CURDIR)/scripts/eco_patch.py \
+	$(CURDIR)/flow/eco_route.py $(CURDIR)/flow/eco_splice.py $(CURDIR)/flow/eco_wires.py
+
+# Metal-only changes: the patch is mapped onto the base's spare types (the
+# mix of place.mk less the diode). A patch input on a start net pays for its
+# new wire at ECO_WIRE_NS_PER_UM of the driver's setup slack, and must leave
+# ECO_CRITICAL_NS there. The rate is about 0.2 fF/um on a sg13g2_buf_1 (4.4
+# ns/pF at the slow corner), doubled for the slower edge at the next gates and
+# rounded up: release 1.1's ECO one lost 0.75 ns on two such wires of 226 and
+# 281 um.
+export ECO_SPARE_TYPES := $(filter-out sg13g2_antennanp,$(filter sg13g2_%,\
+	$(shell sed -n '/^export SPARE_MIX/,/[^\\]$$/p' flow/place.mk)))
+export ECO_CRITICAL_NS = 0.3
+export ECO_WIRE_NS_PER_UM = 0.004
 
 .PHONY: eco2 eco eco2-synth eco-synth
 

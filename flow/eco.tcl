@@ -1,9 +1,10 @@
-# Functional ECO on the routed database of the revision before
+# Functional ECO on the routed database of the revision before, in metal only:
+# the patch is made of the base's spare cells, and no instance is added,
+# removed, moved or resized (doc/eco.rst)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
-source $::env(FASTROUTE_TCL)
 
 # Parasitics of the start database, if it has them, so that arrivals are
 # those of the routed wires
@@ -100,13 +101,38 @@ proc nearest_net {names x y {timed 1}} {
   return [lindex $best 0]
 }
 
+# Pins that each net gains and loses, for the router
+proc pin_change {net kind other iterm} {
+  set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  set name [$net getName]
+  dict set ::touched $name 1
+  foreach list [list $kind $other] {
+    if {![dict exists $::pin_changes $name $list]} {
+      dict set ::pin_changes $name $list {}
+    }
+  }
+  set others [dict get $::pin_changes $name $other]
+  set at [lsearch -exact $others $pin]
+  if {$at >= 0} {
+    dict set ::pin_changes $name $other [lreplace $others $at $at]
+  } else {
+    dict set ::pin_changes $name $kind [linsert [dict get $::pin_changes $name $kind] end $pin]
+  }
+}
+
 proc connect {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
-    dict set ::touched [[$iterm getNet] getName] 1
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
+    pin_change $old lost added $iterm
+    $old setDoNotTouch 0
     $iterm disconnect
   }
+  $net setDoNotTouch 0
   $iterm connect $net
-  dict set ::touched [$net getName] 1
+  pin_change $net added lost $iterm
 }
 
 proc new_net {name} {
@@ -128,14 +154,45 @@ proc new_instance {master name} {
   return $inst
 }
 
-# A tie cell of its own for each constant input
-proc tie_net {value} {
-  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-  set pin [expr {$value ? "L_HI" : "L_LO"}]
-  set tie [new_instance $master "${::prefix}_tie_[incr ::tie_count]"]
-  set net [new_net "${::prefix}_tie_net_$::tie_count"]
-  [$tie findITerm $pin] connect $net
-  return $net
+# Spare cells
+# A spare is free while every input is on a tie net of its cluster. A
+# constant input takes the nearest spare tie net of its value with room.
+proc spare_tie {net} {
+  return [expr {$net ne "NULL" && [regexp {^spare_\d+_tie_net_\d+$} [$net getName]]}]
+}
+
+proc free_spare {inst} {
+  if {![string match spare_* [$inst getName]] || [string match *_tie_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] in {SIGNAL CLOCK} && ![spare_tie [$iterm getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc tie_value {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tiehi"}]
+}
+
+proc spare_tie_net {value x y} {
+  set best ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {![spare_tie $net] || [tie_value $net] != $value || [sink_count $net] >= $::fanout_limit} {
+      continue
+    }
+    set distance [distance_to_net $net $x $y]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 959 "No spare tie net of value $value with room near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]."
+  }
+  return [lindex $best 0]
 }
 
 # Start places
@@ -158,7 +215,7 @@ foreach port [$block getBTerms] {
 set masters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [free_spare $inst]} {
     continue
   }
   dict set masters [$master getName] $master
@@ -193,6 +250,7 @@ exec $::env(PYTHON_EXE) $::env(PROJECT_DIR)/scripts/eco_patch.py \
   --liberty [lindex $::env(LIB_FILES) 0] \
   --ignore-ports scan_out* \
   {*}$lists \
+  --spare-types $::env(ECO_SPARE_TYPES) \
   --prefix $prefix \
   --output $patch_file \
   --report $::env(REPORTS_DIR)/eco_patch.txt >@ stdout 2>@ stderr
@@ -200,13 +258,11 @@ source $patch_file
 puts $report [string trim [read [set patch_report [open $::env(REPORTS_DIR)/eco_patch.txt]]]]
 close $patch_report
 
-# The global router follows every edit from here on.
-global_route -start_incremental
-
 # New cells and registers
 set touched [dict create]
+set pin_changes [dict create]
 set new_insts {}
-set tie_count 0
+set constants {}
 set pending {}
 set registers {}
 foreach entry [concat $eco_registers $eco_cells] {
@@ -220,7 +276,7 @@ foreach entry [concat $eco_registers $eco_cells] {
     set iterm [$inst findITerm $pin]
     switch $kind {
       new {connect $iterm [new_net $value]}
-      const {connect $iterm [tie_net $value]}
+      const {lappend constants [list $iterm $value]}
       db {lappend pending [list $iterm $value]}
     }
   }
@@ -240,13 +296,11 @@ foreach entry $eco_changes {
   if {[$iterm getNet] ne "NULL"} {
     lappend loosened [[$iterm getNet] getName]
   }
+  lassign [center $inst] x y
   switch $kind {
     new {connect $iterm [new_net $value]}
-    const {connect $iterm [tie_net $value]}
-    db {
-      lassign [center $inst] x y
-      connect $iterm [nearest_net $value $x $y]
-    }
+    const {connect $iterm [spare_tie_net $value $x $y]}
+    db {connect $iterm [nearest_net $value $x $y]}
   }
   lappend changed_pins "$name/$pin"
   puts $report "reconnected $name/$pin"
@@ -328,39 +382,6 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Legal places
-# Every start cell is locked, so that only the new cells move. Filler cells
-# are taken out and put back after routing.
-proc legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {$inst ni $::new_insts && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-remove_fillers
-legalize
-foreach inst $new_insts {
-  puts $report [format "placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-    [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
-}
-
-# Old nets into the new cells, each the nearest of its equivalents
-foreach entry $pending {
-  lassign $entry iterm names
-  if {[[$iterm getMTerm] getName] eq "CLK"} {
-    continue
-  }
-  lassign [center [$iterm getInst]] x y
-  connect $iterm [nearest_net $names $x $y]
-}
-
 # Clock leaves
 # A new register hangs on the nearest leaf of its own clock or clock gate
 # that drives fewer than 8 sinks. The patch lists every net of that branch.
@@ -402,6 +423,204 @@ proc is_leaf {net} {
   }
   return $leaf
 }
+proc leaves_with_room {names} {
+  set block [ord::get_db_block]
+  return [lmap name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![is_leaf $net] || [sink_count $net] >= $::fanout_limit} {
+      continue
+    }
+    set net
+  }]
+}
+
+# Spares for the patch
+# Registers first, then gates in the patch's order: each takes the free spare
+# of its type nearest its first place. A spare whose input would join a start
+# net whose driver has little setup slack pays for the wire to that net's
+# nearest start pin: its estimated cost in slack (ECO_WIRE_NS_PER_UM) must
+# leave the driver ECO_CRITICAL_NS, else the wire counts four times over.
+set critical_ns $::env(ECO_CRITICAL_NS)
+set wire_ns $::env(ECO_WIRE_NS_PER_UM)
+proc driver_slack {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return inf
+  }
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : "inf"}]
+}
+
+# Slack left at a start net's driver once a wire of the given length joins it
+proc slack_left {net distance} {
+  return [expr {[driver_slack $net] - $::wire_ns * [ord::dbu_to_microns $distance]}]
+}
+
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[free_spare $inst]} {
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+}
+set spare_of [dict create]
+set inputs_of [dict create]
+set clock_of [dict create]
+foreach entry $pending {
+  lassign $entry iterm names
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    dict set clock_of [[$iterm getInst] getName] [leaves_with_room $names]
+  } else {
+    dict lappend inputs_of [[$iterm getInst] getName] $names
+  }
+}
+set order [concat [lmap inst $new_insts {expr {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1" ? $inst : [continue]}}] \
+  [lmap inst $new_insts {expr {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1" ? $inst : [continue]}}]]
+foreach inst $order {
+  set master [[$inst getMaster] getName]
+  lassign [dict get $places $inst] x y
+  set inputs [expr {[dict exists $inputs_of [$inst getName]] ? [dict get $inputs_of [$inst getName]] : {}}]
+  set best ""
+  foreach spare [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+    lassign [center $spare] sx sy
+    set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+    # A flop's clock wire to a leaf with room counts twice: it loads the
+    # leaf's other sinks too
+    if {[dict exists $clock_of [$inst getName]]} {
+      set leaf_distance inf
+      foreach leaf [dict get $clock_of [$inst getName]] {
+        set leaf_distance [expr {min($leaf_distance, [distance_to_net $leaf $sx $sy])}]
+      }
+      set cost [expr {$cost + 2 * $leaf_distance}]
+    }
+    foreach names $inputs {
+      if {[llength $names] > 4 || $master eq "sg13g2_sdfrbp_1"} {
+        continue
+      }
+      set net [nearest_net $names $sx $sy 0]
+      set distance [distance_to_net $net $sx $sy]
+      if {[slack_left $net $distance] < $critical_ns} {
+        set cost [expr {$cost + 4 * $distance}]
+      }
+    }
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $spare $cost]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 960 "No free spare $master for [$inst getName]: the spare plan lacks this type."
+  }
+  set spare [lindex $best 0]
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
+  dict set spare_of $inst $spare
+  $spare setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    connect [$spare findITerm $pin] $net
+  }
+  lassign [center $spare] sx sy
+  puts $report [format "%s (%s) on spare %s at %.2f %.2f, %.1f um from its first place" [$inst getName] $master \
+    [$spare getName] [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy] [ord::dbu_to_microns [expr {abs($sx - $x) + abs($sy - $y)}]]]
+}
+
+# The patch's references now point at the spares
+set pending [lmap entry $pending {
+  lassign $entry iterm names
+  list [[dict get $spare_of [$iterm getInst]] findITerm [[$iterm getMTerm] getName]] $names
+}]
+set constants [lmap entry $constants {
+  lassign $entry iterm value
+  list [[dict get $spare_of [$iterm getInst]] findITerm [[$iterm getMTerm] getName]] $value
+}]
+set registers [lmap inst $registers {dict get $spare_of $inst}]
+foreach inst $new_insts {
+  odb::dbInst_destroy $inst
+}
+set new_insts [dict values $spare_of]
+
+# Constant inputs keep their tie net where its value is right
+foreach entry $constants {
+  lassign $entry iterm value
+  set net [$iterm getNet]
+  if {[spare_tie $net] && [tie_value $net] == $value} {
+    continue
+  }
+  lassign [center [$iterm getInst]] x y
+  connect $iterm [spare_tie_net $value $x $y]
+}
+
+# Old nets into the new cells, each the nearest of its equivalents
+# Where the new wire would still cost the start driver more than its margin,
+# a free spare sg13g2_buf_1 next to the net's nearest start pin takes it, so
+# that the long wire hangs on the spare buffer.
+set isolations 0
+set isolated [dict create]
+foreach entry $pending {
+  lassign $entry iterm names
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    continue
+  }
+  lassign [center [$iterm getInst]] x y
+  set net [nearest_net $names $x $y]
+  set distance [distance_to_net $net $x $y]
+  set data_pin [expr {[[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbp_1" || [[$iterm getMTerm] getName] eq "D"}]
+  if {$data_pin && [dict exists $isolated [$net getName]]} {
+    connect $iterm [dict get $isolated [$net getName]]
+    continue
+  }
+  if {$data_pin && [llength $names] <= 4 && [slack_left $net $distance] < $critical_ns} {
+    set nearest ""
+    foreach term [$net getITerms] {
+      if {[$term getInst] in $new_insts || [is_diode [$term getInst]] || [$term isOutputSignal]} {
+        continue
+      }
+      lassign [center [$term getInst]] tx ty
+      set to_patch [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$nearest eq "" || $to_patch < [lindex $nearest 2]} {
+        set nearest [list $tx $ty $to_patch]
+      }
+    }
+    set buffer ""
+    if {$nearest ne ""} {
+      lassign $nearest tx ty
+      foreach type {sg13g2_buf_4 sg13g2_buf_1} {
+        foreach spare [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
+          lassign [center $spare] bx by
+          set to_pin [expr {abs($bx - $tx) + abs($by - $ty)}]
+          if {$buffer eq "" || $to_pin < [lindex $buffer 1]} {
+            set buffer [list $spare $to_pin]
+          }
+        }
+      }
+    }
+    if {$buffer ne "" && [slack_left $net [distance_to_net $net {*}[center [lindex $buffer 0]]]] >= $critical_ns} {
+      set spare [lindex $buffer 0]
+      set type [[$spare getMaster] getName]
+      dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $spare]
+      $spare setDoNotTouch 0
+      connect [$spare findITerm A] $net
+      set isolated_net [new_net "${prefix}_isolated_net_[incr isolations]"]
+      connect [$spare findITerm X] $isolated_net
+      connect $iterm $isolated_net
+      dict set isolated [$net getName] $isolated_net
+      lappend new_insts $spare
+      puts $report [format "isolation %s for %s on %s: driver slack %.3f ns, %.1f um of new wire on the spare" \
+        [$spare getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName] [driver_slack $net] \
+        [ord::dbu_to_microns $distance]]
+      continue
+    }
+    utl::warn FLW 961 [format "%s/%s joins %s %.1f um from it with %.3f ns left at its driver, and no spare buffer helps." \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [ord::dbu_to_microns $distance] [slack_left $net $distance]]
+  }
+  connect $iterm $net
+}
+
+# Clock of each new register
 foreach entry $pending {
   lassign $entry iterm names
   if {[[$iterm getMTerm] getName] ne "CLK"} {
@@ -419,8 +638,10 @@ foreach entry $pending {
   if {$leaf eq "" || [sink_count $leaf] >= $fanout_limit} {
     utl::error FLW 952 "No clock leaf with fewer than $fanout_limit sinks for [[$iterm getInst] getName]."
   }
+  set wire [distance_to_net $leaf $x $y]
   connect $iterm $leaf
-  puts $report "clock of [[$iterm getInst] getName] on [$leaf getName] ([sink_count $leaf] sinks)"
+  puts $report [format "clock of %s on %s (%d sinks), %.1f um from the leaf's nearest pin" [[$iterm getInst] getName] \
+    [$leaf getName] [sink_count $leaf] [ord::dbu_to_microns $wire]]
 }
 
 # Scan
@@ -491,7 +712,7 @@ proc is_sync_stage {inst} {
 set enable_nets {}
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1" && $inst ni $registers} {
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbp_1" && $inst ni $registers && ![free_spare $inst]} {
     lappend flops $inst
     set net [[$inst findITerm SCE] getNet]
     if {$net ne "NULL"} {
@@ -561,12 +782,19 @@ proc scan_origin {net} {
     if {$master eq "sg13g2_sdfrbp_1"} {
       return $inst
     }
-    set net [[$inst findITerm [expr {[string match sg13g2_dll* $master] ? "D" : "A"}]] getNet]
+    set input [$inst findITerm [expr {[string match sg13g2_dll* $master] ? "D" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
   return ""
 }
 set successors [dict create]
 foreach inst [instances_of_master sg13g2_sdfrbp_1] {
+  if {[free_spare $inst]} {
+    continue
+  }
   dict set successors [scan_origin [[$inst findITerm SCD] getNet]] $inst
 }
 set chains [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -583,99 +811,86 @@ foreach port [$block getBTerms] {
 }
 close $chains
 
-# Dead logic
-# Gates of the old cones that now drive nothing go, with their diodes,
-# back to the registers and ports.
-set removed_cells {}
-set work $loosened
-while {[llength $work] > 0} {
-  set net [$block findNet [lindex $work end]]
-  set work [lrange $work 0 end-1]
-  if {$net eq "NULL" || [sink_count $net] > 0} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp)} [$master getName]]} {
-    continue
-  }
-  set live 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sink_count [$iterm getNet]] > 0} {
-      set live 1
-    }
-  }
-  if {$live} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set input_net [$iterm getNet]
-    if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      dict set touched [$input_net getName] 1
-      $iterm disconnect
-      lappend work [$input_net getName]
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set output_net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $output_net ne "NULL"} {
-      $iterm disconnect
-      foreach load [$output_net getITerms] {
-        if {[is_diode [$load getInst]]} {
-          lappend removed_cells [[$load getInst] getName]
-          odb::dbInst_destroy [$load getInst]
+# Routing of the changed nets
+# The router runs in a scratch session from the DEF with every other net held
+# (eco_route.py), on Metal1 to Metal4 only; its wires are then written into
+# this database's copy (eco_splice.py). This session's own database keeps
+# the start wires, so that each round routes every changed net from them.
+proc route_changes {label} {
+  set block [ord::get_db_block]
+  set base $::env(RESULTS_DIR)/6_eco_$label
+  write_db $base.odb
+  write_def $base.def
+  set changes [open ${base}_changes.txt w]
+  dict for {name entry} $::pin_changes {
+    set lines {}
+    foreach kind {lost added} {
+      foreach pin [expr {[dict exists $entry $kind] ? [dict get $entry $kind] : {}}] {
+        lassign $pin inst mterm
+        if {[$block findInst $inst] ne "NULL"} {
+          lappend lines "$kind $inst $mterm"
         }
       }
-      dict unset touched [$output_net getName]
-      odb::dbNet_destroy $output_net
+    }
+    if {[llength $lines] > 0} {
+      puts $changes "net $name"
+      puts $changes [join $lines \n]
     }
   }
-  lappend removed_cells [$inst getName]
-  odb::dbInst_destroy $inst
-}
-puts $report "removed [llength $removed_cells] cells of the old cones: $removed_cells"
-
-global_connect
-
-# Routing of the changed nets
-proc route_changes {} {
-  set block [ord::get_db_block]
-  foreach name [dict keys $::touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  close $changes
+  set ::env(ECO_ROUTE_DEF) $base.def
+  set ::env(ECO_ROUTE_CHANGES) ${base}_changes.txt
+  set ::env(ECO_ROUTE_OUT) ${base}_routes.json
+  set ::env(ECO_ROUTE_DIR) $::env(RESULTS_DIR)
+  set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
+  set ::env(ECO_ROUTE_RELEASE) ${base}_release.txt
+  # Other nets in the router's way that have no shape on a held layer are
+  # routed again with the change, round by round
+  for {set round 1} {1} {incr round} {
+    file delete -force ${base}_release.txt
+    set status [catch {exec openroad -python -exit $::env(FLOW_DIR)/eco_route.py >@ stdout 2>@ stderr} message options]
+    if {!$status} {
+      break
     }
+    set code [lindex [dict get $options -errorcode] end]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 2 || $round >= 4} {
+      utl::error FLW 963 "ECO routing failed in round $round: $message"
+    }
+    set released [open ${base}_release.txt]
+    set names [read $released]
+    close $released
+    set changes [open ${base}_changes.txt a]
+    puts -nonewline $changes $names
+    close $changes
+    utl::info FLW 964 "ECO routing round [expr {$round + 1}] with [llength [regexp -all -inline {net \S+} $names]] nets in the way."
   }
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1]
-  detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
+  set ::env(ECO_SPLICE_DB) $base.odb
+  set ::env(ECO_SPLICE_DEF) $base.def
+  set ::env(ECO_SPLICE_ROUTES) ${base}_routes.json
+  set ::env(ECO_SPLICE_OUT) $::env(RESULTS_DIR)/6_eco_routed.odb
+  exec openroad -python -exit $::env(FLOW_DIR)/eco_splice.py >@ stdout 2>@ stderr
+}
+# The spare tie nets and the free spares hold dont_touch again
+foreach net [$block getNets] {
+  if {[spare_tie $net]} {
+    $net setDoNotTouch 1
   }
 }
-route_changes
+foreach inst [$block getInsts] {
+  if {[free_spare $inst] && [[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+    $inst setDoNotTouch 1
+  }
+}
+route_changes patched
 set patch_cells [llength $new_insts]
 
 # Slack on extracted parasitics
-# The ECO's pins are every pin of the new cells, the reconnected pins and the
-# scan input after each new register. Extraction and timing each run in a
-# session of their own, as after detailed routing, and read what this one
-# writes.
+# The ECO's pins are every pin of the spares used, the reconnected pins and
+# the scan input after each new register. Extraction and timing each run in
+# a session of their own, on the routed copy.
 proc eco_slack {label} {
   set routed $::env(RESULTS_DIR)/6_eco_routed.odb
   set spef $::env(RESULTS_DIR)/6_eco_routed.spef
-  write_db $routed
   set ::env(EXTRACT_DB) $routed
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -exit -threads 1 $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
@@ -700,144 +915,15 @@ proc eco_slack {label} {
   close $result
   puts $::report [format "%s: ECO setup slack %.3f ns (%s), hold slack %.3f ns (%s); design setup %.3f ns, hold %.3f ns" \
     $label $setup $setup_pin $hold $hold_pin $design_setup $design_hold]
-  return [list $setup $hold $design_setup]
+  return [list $setup $hold $design_setup $design_hold]
 }
-lassign [eco_slack routed] setup hold design_setup
-
-# Setup repair where the design's setup slack after routing comes within
-# 0.2 ns, against the configurations' goal of at least +0.15 ns at sign-off
-# (release 1.1), with the parasitics scaled per corner as sign-off reads them.
-# A patch cell that joins a start net far from its loads adds its wire to the
-# start driver's load and slows the start paths through that driver: ECO one
-# of release 1.1 put about 0.05 and 0.07 pF on two decision nets of the
-# segmenter and lost 0.137 ns on base paths that its own pins do not reach.
-# Each input of a patch cell on a start net whose driver has less than the
-# margin gets a buffer of its own at the start pin of that net nearest the
-# patch cell, so that the new wire hangs on the buffer. Start cells do not
-# change or move; the timer's own setup repair cannot help here, since it
-# may neither resize start cells nor buffer held nets.
-set setup_margin 0.2
-if {$design_setup < $setup_margin} {
-  source $::env(FLOW_DIR)/corner_spef.tcl
-  read_corner_spefs $::env(RESULTS_DIR)/6_eco_routed.spef
-  global_route -start_incremental
-  remove_fillers
-  set isolations {}
-  foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set driver ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver $term
-        }
-      }
-      if {$driver eq "" || [$driver getInst] in $new_insts} {
-        continue
-      }
-      set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-      set slack [get_property $driver_pin slack_max]
-      if {![string is double -strict $slack] || $slack >= $setup_margin} {
-        continue
-      }
-      lassign [center $inst] x y
-      set nearest ""
-      foreach term [$net getITerms] {
-        if {[$term getInst] in $new_insts || [is_diode [$term getInst]]} {
-          continue
-        }
-        lassign [center [$term getInst]] term_x term_y
-        set distance [expr {abs($term_x - $x) + abs($term_y - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-          set nearest [list [list $term_x $term_y] $distance]
-        }
-      }
-      lappend isolations [list $iterm $net $slack [lindex $nearest 0] [lindex $nearest 1]]
-    }
-  }
-  set count 0
-  foreach entry $isolations {
-    lassign $entry iterm net slack place distance
-    lassign $place place_x place_y
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set name ${prefix}_setup_buffer_$count
-    # insert_buffer returns the new instance, whose name ends in a number
-    set created [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list [sta::find_pin $pin]] \
-      -location [list [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y]] \
-      -buffer_name $name -net_name ${name}_net]
-    set buffer [expr {$created eq "" ? "NULL" : [$block findInst [get_full_name $created]]}]
-    if {$buffer eq "NULL"} {
-      utl::error FLW 957 "Setup buffer $name for $pin was not inserted."
-    }
-    lappend new_insts $buffer
-    foreach term [$buffer getITerms] {
-      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
-        dict set touched [[$term getNet] getName] 1
-      }
-    }
-    puts $report [format "setup buffer %s for %s on %s: driver slack %.3f ns, %.1f um from its nearest start pin" \
-      [$buffer getName] $pin [$net getName] $slack [ord::dbu_to_microns $distance]]
-    incr count
-  }
-  utl::info FLW 958 "ECO $prefix: design setup slack [format %.3f $design_setup] ns after routing; $count setup buffers."
-  if {$count > 0} {
-    legalize
-    route_changes
-    lassign [eco_slack isolated] setup hold design_setup
-  }
+lassign [eco_slack routed] setup hold design_setup design_hold
+if {$design_setup < 0.15 || $design_hold < 0.05} {
+  utl::warn FLW 955 [format "After routing the design has %.3f ns of setup and %.3f ns of hold, under the goals of +0.15 and +0.05 ns." \
+    $design_setup $design_hold]
 }
 
-# Hold repair where the ECO's paths fail or come within 0.06 ns, against the
-# configurations' goal of at least +0.05 ns at sign-off (release 1.1)
-# Delay buffers go in only on the changed nets: every other net is held with
-# dont_touch, so that no start cell changes or moves. A setup miss is
-# reported, since repair would resize start cells.
-if {$hold < 0.06} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  source $::env(FLOW_DIR)/corner_spef.tcl
-  read_corner_spefs $::env(RESULTS_DIR)/6_eco_routed.spef
-  global_route -start_incremental
-  remove_fillers
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK}} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-  repair_timing -hold -hold_margin 0.08 -verbose
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend new_insts $inst
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-          dict set touched [[$iterm getNet] getName] 1
-        }
-      }
-    }
-  }
-  legalize
-  route_changes
-  lassign [eco_slack repaired] setup hold design_setup
-}
-if {$setup < 0 || $hold < 0 || $design_setup < 0} {
-  utl::warn FLW 955 [format "ECO paths fail after routing: setup %.3f ns, hold %.3f ns, design setup %.3f ns." \
-    $setup $hold $design_setup]
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Placed cells moved, added and removed since the start
+# Instances moved, added and removed since the start: none in metal only
 set moved {}
 set added {}
 set kept [dict create]
@@ -857,12 +943,12 @@ set removed [lmap name [dict keys $start_places] {
   set name
 }]
 puts $report "cells moved [llength $moved], added [llength $added], removed [llength $removed]"
-puts $report "moved: $moved"
-puts $report "added: $added"
-puts $report "removed: $removed"
-utl::info FLW 954 "ECO $prefix: $patch_cells cells added by the patch, [expr {[llength $new_insts] - $patch_cells}] by repair, [llength $moved] moved, [llength $added] added and [llength $removed] removed in all."
+utl::info FLW 954 "ECO $prefix: $patch_cells spares used, [llength $moved] cells moved, [llength $added] added and [llength $removed] removed."
 close $report
+if {[llength $moved] + [llength $added] + [llength $removed] > 0} {
+  utl::error FLW 962 "A metal-only ECO changed instances: moved $moved, added $added, removed $removed."
+}
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -4,9 +4,12 @@
 import argparse
 import fnmatch
 import hashlib
+import os
 import re
+import subprocess
 import sys
-from collections import defaultdict
+import tempfile
+from collections import Counter, defaultdict
 
 import numpy as np
 
@@ -924,7 +927,8 @@ class Patch:
 
     # The database as patched, for the next comparison
 
-    def model_net(self, reference):
+    @staticmethod
+    def model_net(reference):
         kind, value = reference
         if kind == "db":
             return value[0]
@@ -953,6 +957,242 @@ class Patch:
                 model.instances[inst][pin] = self.model_net(reference)
         model.finish(self.cells)
         return model
+
+
+# Patch on the spare cell types
+
+def unary(cell):
+    """'buffer' or 'inverter' for a combinational cell with one input of that function."""
+    inputs = [p for p, d in cell.directions.items() if d == "input"]
+    outputs = [p for p, d in cell.directions.items() if d == "output"]
+    if cell.kind != "comb" or len(inputs) != 1 or len(outputs) != 1:
+        return None
+    function = eval("lambda v, ZERO, ONES: " + compile_function(cell.functions[outputs[0]]))
+    zero = np.zeros(1, dtype=np.uint64)
+    low, high = (int(function({inputs[0]: value}, zero, ~zero)[0]) & 1 for value in (zero, ~zero))
+    return {(0, 1): "buffer", (1, 0): "inverter"}.get((low, high))
+
+
+class PatchModule:
+    """The combinational cells of a patch as a Verilog module. Its inputs are
+    existing nets and register outputs, its outputs the nets that registers
+    and changed pins read."""
+
+    def __init__(self, patch, cells, scan_flop):
+        self.driven = {}
+        for name, master, pins in patch.created:
+            for pin, reference in pins:
+                if cells[master].directions.get(pin) == "output":
+                    self.driven[reference[1]] = name
+        flop = cells[scan_flop]
+        read = [reference for _, pins in patch.registers.values() for pin, reference in pins
+                if flop.directions.get(pin) != "output"]
+        read += [reference for _, _, reference in patch.changes]
+        self.outputs = []
+        for kind, value in read:
+            if kind == "new" and value in self.driven and value not in [net for _, net in self.outputs]:
+                self.outputs.append(("out_%d" % len(self.outputs), value))
+        self.inputs = {}
+        self.ports = {}
+        self.wires = {net: "n_%d" % index for index, net in enumerate(self.driven)}
+
+        body = []
+        for name, master, pins in patch.created:
+            cell = cells[master]
+            connected = dict(pins)
+            terms = {pin: self.term(connected.get(pin, ("const", 0)))
+                     for pin, direction in cell.directions.items() if direction == "input"}
+            for pin, direction in cell.directions.items():
+                if direction == "output" and pin in connected:
+                    code = compile_function(cell.functions[pin]).replace("ZERO", "1'b0").replace("ONES", "1'b1")
+                    code = re.sub(r"v\['(\w+)'\]", lambda match: terms[match.group(1)], code)
+                    body.append("  assign %s = %s;" % (self.wires[connected[pin][1]], code))
+        body += ["  assign %s = %s;" % (port, self.wires[net]) for port, net in self.outputs]
+        ports = list(self.inputs) + [port for port, _ in self.outputs]
+        self.verilog = "\n".join(["module eco_patch(%s);" % ", ".join(ports)]
+                                 + ["  input %s;" % port for port in self.inputs]
+                                 + ["  output %s;" % port for port, _ in self.outputs]
+                                 + ["  wire %s;" % wire for wire in self.wires.values()]
+                                 + body + ["endmodule", ""])
+
+    def term(self, reference):
+        kind, value = reference
+        if kind == "const":
+            return "1'b1" if value else "1'b0"
+        if kind == "new" and value in self.driven:
+            return self.wires[value]
+        key = (kind, tuple(value) if kind == "db" else value)
+        if key not in self.ports:
+            self.ports[key] = "in_%d" % len(self.ports)
+            self.inputs[self.ports[key]] = reference
+        return self.ports[key]
+
+
+def map_to_spares(module, cells, types, liberty, work):
+    """The module through Yosys and ABC with every other cell of the library set dont_use."""
+    with open(os.path.join(work, "patch.v"), "w") as handle:
+        handle.write(module.verilog)
+    avoided = " ".join("-dont_use %s" % name for name in sorted(cells) if name not in types)
+    script = ["read_verilog patch.v",
+              "synth -flatten -top eco_patch -noabc",
+              "abc -liberty %s %s" % (liberty, avoided),
+              "opt_clean -purge",
+              "write_verilog -noattr -noexpr mapped.v"]
+    # ABC runs in /tmp, since it hangs with a long TMPDIR
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", "yosys.log", "-p", "; ".join(script)], cwd=work,
+                                env=dict(os.environ, TMPDIR="/tmp"), capture_output=True, text=True)
+    except FileNotFoundError:
+        raise SystemExit("eco_patch: yosys is not on PATH, so the patch cannot be mapped onto the spare types")
+    if result.returncode:
+        with open(os.path.join(work, "yosys.log")) as handle:
+            log = handle.read().strip().splitlines()
+        errors = [line for line in log if "ERROR" in line or "Error" in line] or log[-6:]
+        raise SystemExit("eco_patch: ABC cannot map the patch onto the spare types %s:\n%s" % (
+            " ".join(types), "\n".join(errors)))
+    return read_verilog(os.path.join(work, "mapped.v"), cells, {})
+
+
+def rebuild(patch, module, mapped, cells, types):
+    """Patch cells from the mapped module, under new names of the patch.
+    Buffers go, except where an output equals an input or another output."""
+    replaced = {}
+    for inst in [inst for inst, master in mapped.masters.items() if unary(cells[master]) == "buffer"]:
+        conns = mapped.instances.pop(inst)
+        master = mapped.masters.pop(inst)
+        source, = [conns[p] for p, d in cells[master].directions.items() if d == "input"]
+        target, = [conns[p] for p, d in cells[master].directions.items() if d == "output"]
+        replaced[target] = source
+
+    def follow(net):
+        while net in replaced:
+            net = replaced[net]
+        return net
+
+    drivers = set()
+    for inst, conns in mapped.instances.items():
+        for pin in conns:
+            conns[pin] = follow(conns[pin])
+            if cells[mapped.masters[inst]].directions[pin] == "output":
+                drivers.add(conns[pin])
+    references = dict(module.inputs)
+    references[CONST0] = ("const", 0)
+    references[CONST1] = ("const", 1)
+    bridges = []
+    for port, net in module.outputs:
+        source = follow(mapped.port_nets[port])
+        if source in drivers and source not in references:
+            references[source] = ("new", net)
+        else:
+            bridges.append((net, references[source]))
+
+    created = []
+    names = {}
+    for inst, conns in mapped.instances.items():
+        for pin, net in conns.items():
+            if net not in references:
+                references[net] = ("new", patch.name("net"))
+        names[inst] = patch.name("cell")
+    for inst, conns in mapped.instances.items():
+        cell = cells[mapped.masters[inst]]
+        order = [p for p, d in cell.directions.items() if d == "input"] + [p for p, d in cell.directions.items() if d == "output"]
+        created.append((names[inst], mapped.masters[inst], [(pin, references[conns[pin]]) for pin in order if pin in conns]))
+
+    # Outputs equal to an input, another output or a constant
+    constants = {}
+    buffers = [name for name in types if unary(cells[name]) == "buffer"]
+    for net, reference in bridges:
+        if reference[0] == "const":
+            constants[net] = reference
+            continue
+        if not buffers:
+            raise SystemExit("eco_patch: patch output %s equals an input or another output, "
+                             "and no buffer among the spare types" % net)
+        pins = list(cells[buffers[0]].directions)
+        source, = [p for p in pins if cells[buffers[0]].directions[p] == "input"]
+        target, = [p for p in pins if cells[buffers[0]].directions[p] == "output"]
+        created.append((patch.name("cell"), buffers[0], [(source, reference), (target, ("new", net))]))
+    for name, (inst, pins) in patch.registers.items():
+        pins[:] = [(pin, constants.get(reference[1], reference) if reference[0] == "new" else reference)
+                   for pin, reference in pins]
+    patch.changes = [(inst, pin, constants.get(reference[1], reference) if reference[0] == "new" else reference)
+                     for inst, pin, reference in patch.changes]
+    return created, constants
+
+
+def module_netlist(created, cells, inputs):
+    netlist = Netlist("patch")
+    for name, master, pins in created:
+        netlist.instances[name] = {pin: Patch.model_net(reference) for pin, reference in pins}
+        netlist.masters[name] = master
+    for reference in inputs.values():
+        net = Patch.model_net(reference)
+        netlist.ports[net] = "input"
+        netlist.port_nets[net] = net
+    netlist.finish(cells)
+    return netlist
+
+
+def check_module(before, after, module, constants, cells):
+    """The mapped module against the original at every output, exhaustively on a small input count."""
+    names = sorted({"port:" + Patch.model_net(reference) for reference in module.inputs.values()})
+    if len(names) <= EXHAUSTIVE_SUPPORT:
+        words = max(1, (1 << len(names)) // 64)
+        order = {name: position for position, name in enumerate(names)}
+    else:
+        words, order = CHECK_WORDS, None
+    old = Simulation(module_netlist(before, cells, module.inputs), cells, words, 13, exhaustive=order)
+    new = Simulation(module_netlist(after, cells, module.inputs), cells, words, 13, exhaustive=order)
+    for _, net in module.outputs:
+        target = Patch.model_net(constants.get(net, ("new", net)))
+        if not np.array_equal(old.value(net), new.value(target)):
+            raise SystemExit("eco_patch: the patch on the spare types differs from the original at %s" % net)
+    return "checked exhaustively" if order is not None else "checked on %d random patterns" % (words * 64)
+
+
+def spare_patch(patch, cells, types, liberty, scan_flop):
+    """Combinational cells of the patch mapped again onto the spare types."""
+    unknown = [name for name in types if name not in cells]
+    if unknown:
+        raise SystemExit("eco_patch: spare types not in %s: %s" % (liberty, " ".join(unknown)))
+    if patch.registers and scan_flop not in types:
+        raise SystemExit("eco_patch: the patch has %d registers of type %s, which is not a spare type" % (
+            len(patch.registers), scan_flop))
+
+    # ABC needs an inverter, a buffer and a gate of two inputs in the library, and crashes without the buffer
+    logic = [cells[name] for name in types if cells[name].kind == "comb"]
+    needed = [("an inverter", any(unary(cell) == "inverter" for cell in logic)),
+              ("a buffer", any(unary(cell) == "buffer" for cell in logic)),
+              ("a gate of two or more inputs", any(list(cell.directions.values()).count("input") > 1 for cell in logic))]
+    missing = [text for text, found in needed if not found]
+    if patch.created and missing:
+        raise SystemExit("eco_patch: the spare types lack %s, so ABC cannot map the patch onto them: %s" % (
+            " and ".join(missing), " ".join(types)))
+
+    before = list(patch.created)
+    lines = ["patch cells before mapping onto the spare types %s" % cell_counts(patch, before, scan_flop)]
+    module = PatchModule(patch, cells, scan_flop)
+    constants = {}
+    if before:
+        with tempfile.TemporaryDirectory(prefix="eco_patch_", dir="/tmp") as work:
+            mapped = map_to_spares(module, cells, types, liberty, work)
+        patch.created, constants = rebuild(patch, module, mapped, cells, types)
+        outside = sorted({master for _, master, _ in patch.created} - set(types))
+        if outside:
+            raise SystemExit("eco_patch: ABC used types outside the spare types: %s" % " ".join(outside))
+        lines.append("patch module of %d inputs and %d outputs equals its mapping, %s" % (
+            len(module.inputs), len(module.outputs), check_module(before, patch.created, module, constants, cells)))
+    lines.append("patch cells on the spare types %s" % cell_counts(patch, patch.created, scan_flop))
+    if constants:
+        lines.append("patch outputs tied: %s" % " ".join("%s=%d" % (net, value) for net, (_, value) in sorted(constants.items())))
+    return lines
+
+
+def cell_counts(patch, created, scan_flop):
+    counts = Counter(master for _, master, _ in created)
+    if patch.registers:
+        counts[scan_flop] += len(patch.registers)
+    return "%d: %s" % (sum(counts.values()), ", ".join("%s %d" % item for item in sorted(counts.items())))
 
 
 def database_name(name):
@@ -990,6 +1230,7 @@ def main():
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that the flow rewires, such as scan outputs")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--scan-flop", default="sg13g2_sdfrbp_1")
+    parser.add_argument("--spare-types", help="cell types of the spare cells, the only types that the patch may use")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -1084,6 +1325,9 @@ def main():
             db_inst, db_pin = port_endpoint(database, cells, db_pin)
         patch.rectify(db_inst, db_pin, new_endpoints[key][2])
         lines.append("rectified %s/%s" % key[1:])
+
+    if options.spare_types:
+        lines += spare_patch(patch, cells, options.spare_types.split(), options.liberty[0], options.scan_flop)
 
     # Every register of the patched database must now compute the new netlist
     model = patch.patched(directions)

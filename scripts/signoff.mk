@@ -73,7 +73,7 @@ own-ir-sources:
 
 # Planted faults
 own-selftest: own-scan-selftest own-xprop-selftest own-topmetal2-selftest own-clock-selftest \
-	own-spares-selftest own-masks-selftest
+	own-spares-selftest own-masks-selftest own-eco-route-selftest
 
 # One chain connection skips a register, so that chain shifts one cycle short
 own-scan-selftest:
@@ -159,6 +159,24 @@ HELD_MASKS = Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 MASK_START_eco2 = $(RESULTS)/6_final.def
 MASK_START_eco = $(CURDIR)/build/eco/eco2/results/ihp-sg13g2/chalawan_lbt/eco2/6_final.def
 
+# A load pin leaves a base net whose branch to it runs on Metal5: the ECO's
+# router must stop rather than cut a held layer
+ECO_FAULT_LEFS = TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	ADDITIONAL_LEFS="$(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)"
+
+.PHONY: own-eco-route-selftest
+own-eco-route-selftest:
+	mkdir -p $(OWN)/eco_route_fault
+	$(ECO_FAULT_LEFS) FAULT_DEF=$(RESULTS)/6_final.def FAULT_DIR=$(OWN)/eco_route_fault \
+		openroad -python -exit scripts/eco_route_fault.py > $(OWN)/eco_route_fault/plant.log 2>&1
+	grep "^planted: " $(OWN)/eco_route_fault/plant.log
+	! $(ECO_FAULT_LEFS) ECO_ROUTE_DEF=$(OWN)/eco_route_fault/fault.def \
+		ECO_ROUTE_CHANGES=$(OWN)/eco_route_fault/fault_changes.txt ECO_ROUTE_OUT=$(OWN)/eco_route_fault/routes.json \
+		ECO_ROUTE_DIR=$(OWN)/eco_route_fault openroad -python -exit flow/eco_route.py > $(OWN)/eco_route_fault/route.log 2>&1
+	grep -q "FLW-0990.*would lose shapes on a held layer" $(OWN)/eco_route_fault/route.log
+	@echo "ECO routing stopped where a cut would reach a held layer"
+
 .PHONY: own-masks own-masks-selftest
 own-masks:
 	test -n "$(REV)"
@@ -169,7 +187,7 @@ own-masks:
 # One Metal5 wire of the base moved by 1 um must fail the held masks
 own-masks-selftest:
 	mkdir -p $(OWN)
-	line=$$(grep -n "NEW Metal5 ( " $(RESULTS)/6_final.def | head -1 | cut -d: -f1); \
+	line=$$(grep -m1 -n "NEW Metal5 ( " $(RESULTS)/6_final.def | cut -d: -f1); \
 	test -n "$$line"; \
 	sed "$${line}s/NEW Metal5 ( \([0-9]*\)/NEW Metal5 ( 1000\1/" $(RESULTS)/6_final.def > $(OWN)/masks_fault.def
 	! $(PYTHON_EXE) scripts/mask_diff.py $(RESULTS)/6_final.def $(OWN)/masks_fault.def --held "$(HELD_MASKS)" \
