@@ -195,6 +195,21 @@ proc spare_tie_net {value x y} {
   return [lindex $best 0]
 }
 
+# A spare flop that an earlier change made a register carries that
+# register's name as a property, so that the comparison with the netlist
+# finds it under the name the netlist gives it
+proc register_name {inst} {
+  set property [odb::dbStringProperty_find $inst eco_register]
+  return [expr {$property eq "NULL" ? [$inst getName] : [$property getValue]}]
+}
+set instance_of [dict create]
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst eco_register]
+  if {$property ne "NULL"} {
+    dict set instance_of [$property getValue] $inst
+  }
+}
+
 # Start places
 set start_places [dict create]
 foreach inst [$block getInsts] {
@@ -219,7 +234,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set masters [$master getName] $master
-  puts $dump "inst\t[$inst getName]\t[$master getName]"
+  puts $dump "inst\t[register_name $inst]\t[$master getName]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -289,6 +304,9 @@ foreach entry $eco_changes {
   lassign $entry name pin reference
   lassign $reference kind value
   set inst [$block findInst $name]
+  if {$inst eq "NULL" && [dict exists $instance_of $name]} {
+    set inst [dict get $instance_of $name]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 951 "Changed register or cell $name is not in the start database."
   }
@@ -514,6 +532,9 @@ foreach inst $order {
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
   dict set spare_of $inst $spare
   $spare setDoNotTouch 0
+  if {$master eq "sg13g2_sdfrbp_1"} {
+    odb::dbStringProperty_create $spare eco_register [$inst getName]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -709,6 +730,31 @@ proc is_sync_stage {inst} {
   return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
 }
 
+# A net with wires on a held layer (Via4 and up) cannot lose a pin where its
+# branch to that pin runs there, so the chain is not opened on such a net
+proc on_held_layer {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set held {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      if {[[$decoder getLayer] getName] in $held} {
+        return 1
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {[[$via getTopLayer] getName] in $held} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set enable_nets {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -729,7 +775,7 @@ foreach register $registers {
   set best ""
   foreach flop $flops {
     set scan_net [[$flop findITerm SCD] getNet]
-    if {$scan_net eq "NULL" || [clock_root [[$flop findITerm CLK] getNet]] ne $root} {
+    if {$scan_net eq "NULL" || [clock_root [[$flop findITerm CLK] getNet]] ne $root || [on_held_layer $scan_net]} {
       continue
     }
     set source [scan_source $scan_net]
@@ -819,50 +865,73 @@ close $chains
 proc route_changes {label} {
   set block [ord::get_db_block]
   set base $::env(RESULTS_DIR)/6_eco_$label
-  write_db $base.odb
-  write_def $base.def
-  set changes [open ${base}_changes.txt w]
-  dict for {name entry} $::pin_changes {
-    set lines {}
-    foreach kind {lost added} {
-      foreach pin [expr {[dict exists $entry $kind] ? [dict get $entry $kind] : {}}] {
-        lassign $pin inst mterm
-        if {[$block findInst $inst] ne "NULL"} {
-          lappend lines "$kind $inst $mterm"
-        }
-      }
-    }
-    if {[llength $lines] > 0} {
-      puts $changes "net $name"
-      puts $changes [join $lines \n]
-    }
-  }
-  close $changes
   set ::env(ECO_ROUTE_DEF) $base.def
   set ::env(ECO_ROUTE_CHANGES) ${base}_changes.txt
   set ::env(ECO_ROUTE_OUT) ${base}_routes.json
   set ::env(ECO_ROUTE_DIR) $::env(RESULTS_DIR)
   set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
   set ::env(ECO_ROUTE_RELEASE) ${base}_release.txt
+  set ::env(ECO_ROUTE_DIODES) ${base}_diodes.txt
   # Other nets in the router's way that have no shape on a held layer are
-  # routed again with the change, round by round
+  # routed again with the change, and a net that breaks the antenna rule
+  # takes a free spare diode, round by round
+  set released {}
   for {set round 1} {1} {incr round} {
-    file delete -force ${base}_release.txt
+    write_db $base.odb
+    write_def $base.def
+    set changes [open ${base}_changes.txt w]
+    dict for {name entry} $::pin_changes {
+      set lines {}
+      foreach kind {lost added} {
+        foreach pin [expr {[dict exists $entry $kind] ? [dict get $entry $kind] : {}}] {
+          lassign $pin inst mterm
+          if {[$block findInst $inst] ne "NULL"} {
+            lappend lines "$kind $inst $mterm"
+          }
+        }
+      }
+      if {[llength $lines] > 0} {
+        puts $changes "net $name"
+        puts $changes [join $lines \n]
+      }
+    }
+    puts -nonewline $changes $released
+    close $changes
+    file delete -force ${base}_release.txt ${base}_diodes.txt
     set status [catch {exec openroad -python -exit $::env(FLOW_DIR)/eco_route.py >@ stdout 2>@ stderr} message options]
     if {!$status} {
       break
     }
     set code [lindex [dict get $options -errorcode] end]
-    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 2 || $round >= 4} {
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code ni {2 3} || $round >= 6} {
       utl::error FLW 963 "ECO routing failed in round $round: $message"
     }
-    set released [open ${base}_release.txt]
-    set names [read $released]
-    close $released
-    set changes [open ${base}_changes.txt a]
-    puts -nonewline $changes $names
-    close $changes
-    utl::info FLW 964 "ECO routing round [expr {$round + 1}] with [llength [regexp -all -inline {net \S+} $names]] nets in the way."
+    if {$code == 2} {
+      set file [open ${base}_release.txt]
+      set names [read $file]
+      close $file
+      append released $names
+      utl::info FLW 964 "ECO routing round [expr {$round + 1}] with [llength [regexp -all -inline {net \S+} $names]] more nets in the way."
+    } else {
+      set file [open ${base}_diodes.txt]
+      foreach line [split [string trim [read $file]] \n] {
+        lassign $line kind diode net
+        set inst [$block findInst $diode]
+        $inst setDoNotTouch 0
+        set target [$block findNet $net]
+        if {$target eq "NULL"} {
+          set target [$block findNet [string map {\\ {}} $net]]
+        }
+        if {$inst eq "NULL" || $target eq "NULL"} {
+          utl::error FLW 966 "Spare diode $diode or net $net is not in the database."
+        }
+        connect [$inst findITerm A] $target
+        lappend ::new_insts $inst
+        puts $::report "antenna: spare diode $diode on $net"
+      }
+      close $file
+      utl::info FLW 965 "ECO routing round [expr {$round + 1}] with spare diodes on the nets that broke the antenna rule."
+    }
   }
   set ::env(ECO_SPLICE_DB) $base.odb
   set ::env(ECO_SPLICE_DEF) $base.def

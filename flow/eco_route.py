@@ -171,6 +171,7 @@ for net in block.getNets():
 # a special net of their own, less the segment that it joins at, which is
 # the net's pin here.
 held_copies = 0
+copy_of = {}
 for name, entry in plan.items():
     if entry["mode"] == "prune":
         continue
@@ -179,6 +180,7 @@ for name, entry in plan.items():
         odb.dbWire.destroy(net.getWire())
     if entry["mode"] == "partial":
         copy = odb.dbNet.create(block, f"eco_held_copy_{held_copies}")
+        copy_of[copy.getName()] = name
         copy.setSpecial()
         add_fixed(copy, [element for element in entry["kept"] if element != entry["anchor"]])
         keep = set(entry["pins"])
@@ -212,29 +214,39 @@ if routed:
     if os.path.exists(f"{work}/eco_route_drc.rpt"):
         os.remove(f"{work}/eco_route_drc.rpt")
     design.evalTclString(f"detailed_route -output_drc {work}/eco_route_drc.rpt -verbose 1 "
-                         f"-droute_end_iter {env.get('ECO_ROUTE_END_ITER', '20')}")
+                         f"-droute_end_iter {env.get('ECO_ROUTE_END_ITER', '10')}")
     if not os.path.exists(f"{work}/eco_route_drc.rpt"):
         fail("Detailed routing wrote no DRC report.")
-    violations = design.evalTclString("check_antennas").strip()
-    if not violations.isdigit():
-        fail(f"check_antennas gave no count ({violations!r}).")
-    if int(violations) > 0:
-        fail(f"{violations} changed nets break the antenna rule after jumpers; a spare diode is needed.")
     with open(f"{work}/eco_route_drc.rpt") as handle:
         report = handle.read()
-    markers = report.count("violation type")
+    # A joined net meets its own kept shapes, which its copy holds here: no
+    # violation in the database, where both are the one net
+    markers = 0
+    kept_markers = []
+    for marker in re.split(r"(?=violation type)", report):
+        if "violation type" not in marker:
+            continue
+        sources = re.findall(r"net:(\S+)", marker)
+        if len(sources) == 2 and any(copy_of.get(a) == b for a, b in (sources, sources[::-1])):
+            continue
+        markers += 1
+        kept_markers.append(marker)
+    report = "".join(kept_markers)
     if markers:
         # Other nets in the way that have no shape on a held layer may move
         # on the ECO's layers: they are named for the next round
         blocking = set()
+        held_blocking = set()
         for sources in re.findall(r"srcs: (.*)", report):
             for source in re.findall(r"net:(\S+)", sources):
                 if source in plan or source.startswith("eco_held_copy_"):
                     continue
                 if any(wires.is_held(element) for element in routing.get(source, [])):
-                    fail(f"Net {source}, which has shapes on a held layer, blocks the change "
-                         f"({markers} DRC violations, {work}/eco_route_drc.rpt).")
-                blocking.add(source)
+                    held_blocking.add(source)
+                else:
+                    blocking.add(source)
+        if held_blocking:
+            print(f"[WARNING FLW-0998] Nets with shapes on a held layer in the way: {' '.join(sorted(held_blocking))}")
         if blocking and "ECO_ROUTE_RELEASE" in env:
             with open(env["ECO_ROUTE_RELEASE"], "w") as handle:
                 handle.write("".join(f"net {name}\n" for name in sorted(blocking)))
@@ -242,6 +254,44 @@ if routed:
                   f"may move on the ECO's layers: {' '.join(sorted(blocking))}")
             sys.exit(2)
         fail(f"Detailed routing of the change left {markers} DRC violations ({work}/eco_route_drc.rpt).")
+    violating = []
+    for name in routed:
+        count = design.evalTclString(f"check_antennas -net {{{name}}}").strip()
+        if not count.isdigit():
+            fail(f"check_antennas gave no count for {name} ({count!r}).")
+        if int(count) > 0:
+            violating.append(name)
+    if violating:
+        # Each net that breaks the rule takes the free spare diode nearest
+        # one of its loads, for the next round
+        if "ECO_ROUTE_DIODES" not in env:
+            fail(f"{len(violating)} changed nets break the antenna rule after jumpers.")
+        diodes = []
+        for inst in block.getInsts():
+            if inst.getMaster().getName() == "sg13g2_antennanp" and inst.getName().startswith("spare_"):
+                pin_net = inst.findITerm("A").getNet()
+                if pin_net is not None and re.match(r"spare_\d+_tie_net_\d+$", pin_net.getName()):
+                    diodes.append(inst)
+        lines = []
+        for name in violating:
+            net = wires.find_net(block, name)
+            loads = [centre(iterm) for iterm in net.getITerms() if iterm.isInputSignal()]
+            if not diodes or not loads:
+                fail(f"Net {name} breaks the antenna rule and no free spare diode is left.")
+
+            def reach(inst):
+                box = inst.getBBox()
+                x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+                return min(abs(x - lx) + abs(y - ly) for lx, ly in loads)
+
+            diode = min(diodes, key=reach)
+            diodes.remove(diode)
+            lines.append(f"diode {diode.getName()} {name}\n")
+            print(f"[WARNING FLW-0999] {name} breaks the antenna rule after jumpers: spare diode "
+                  f"{diode.getName()}, {reach(diode) / 1000:.1f} um from its nearest load.")
+        with open(env["ECO_ROUTE_DIODES"], "w") as handle:
+            handle.write("".join(lines))
+        sys.exit(3)
 odb.write_def(block, f"{work}/eco_routed.def")
 
 after = wires.read_def_nets(f"{work}/eco_routed.def", set(routed))

@@ -209,13 +209,13 @@ database): 627 tie cells (1.0: 4,886), 1,319 hold buffers (1,272), 2,015
 clock buffers and 581 balancing buffers (2,343 and none), 136 clock gates.
 
 Clock wires of 1.0 (left, ``routed_clock_1_0.png``) and of the candidate
-(``routed_clock.png``): the ``clk_core`` pin on the notch's north edge, the
+(``routed_clock_1_1.png``): the ``clk_core`` pin on the notch's north edge, the
 ``clk_reg`` pin on the block's north edge.
 
 .. image:: routed_clock_1_0.png
    :width: 49%
 
-.. image:: routed_clock.png
+.. image:: routed_clock_1_1.png
    :width: 49%
 
 Leaf sizing and sign-off's parasitics, runs r11f and r11g

@@ -174,12 +174,13 @@ if {[info exists ::env(CLOCK_DOWNSIZE)] && $::env(CLOCK_DOWNSIZE) ne ""} {
 }
 
 # Published tree figures
-# Mean register arrival and sink skew (ns) of the frozen tree, by corner and
-# clock. The chip balances its clocks against the means.
+# Mean register arrival and sink skew (ns) of the frozen tree of the release
+# 1.2 base, by corner and clock. The chip balances its clocks against the
+# means.
 set published {
-  slow {clk_core {2.116 1.012} clk_reg {0.575 0.034}}
-  typ {clk_core {1.364 0.662} clk_reg {0.369 0.025}}
-  fast {clk_core {0.936 0.468} clk_reg {0.247 0.019}}
+  slow {clk_core {2.166 1.186} clk_reg {0.584 0.033}}
+  typ {clk_core {1.397 0.785} clk_reg {0.375 0.023}}
+  fast {clk_core {0.959 0.539} clk_reg {0.250 0.017}}
 }
 set tolerance 0.050
 

@@ -1,0 +1,158 @@
+Release 1.2 candidate: spare cells in the base, metal-only ECOs, run r12a
+==========================================================================
+
+Run r12a built the base of release 1.2 from an empty build folder at 8
+threads (``make gds``, 80 minutes from synthesis to GDS), with the spare
+clusters of the plan (Specification, Floorplan, Spare cells) inserted after
+global placement. ECO two and ECO one were then derived again on it in the
+new metal-only mode of ``flow/eco.tcl``. The base and ECO two were signed
+off with ``signoff run`` (own ``--out``), and the own checks ran on the base.
+The figures below come from those runs; the run is a candidate, not the
+release run, and the views and ``runs/signoff.csv`` were not yet renewed when
+it ran, so ``rebuilt`` and ``record`` failed on the base as expected.
+
+Base
+----
+
+Placement put 157 clusters (118 on the lattice, 24 dense, 15 for registers
+out of reach), 2,669 cells and 33,898 um² (FLW-982). Every spare flop's
+clock pin was the only unclocked pin that ``check_setup`` reported
+(FLW-984, 157 pins). The floorplan check passed with 6,388 of 6,388 flops on
+the chains and the 157 free spare flops left out, at 49.3% over the L
+(target 46%, stop at 50%). The spares were made FIRM before the tree
+(FLW-985), and the own spare check on the routed base passed:
+
+.. code-block:: text
+
+   PASS reach sdfrbp_1: worst 108.1 um (limit 120 um) ... 0 beyond the limit
+   PASS reach buf_4: worst 113.2 um (limit 120 um) ... 0 beyond the limit
+   PASS spare area: 33898 um2, 4.20% of 806419 um2 standard cells without spares (limit 5%),
+        4.03% of 840318 um2 with them, macros excluded
+   PASS spares clear of the notch: 0 spares in (0 0 1148.16 718.20) um
+   PASS spares clear of macro keep-outs: 0 spares within 10 um of 7 macros
+   SPARE PASS
+
+The worst reach of the thirteen types lies between 107.0 um (``inv_1``,
+``o21ai_1``) and 113.2 um (``buf_4``). The sign-off run of the base passed
+every check of the design (timing, DRC, LVS, antennas, equivalence,
+structure, power, IR drop) and failed three: ``goals`` on the cell area
+(840,318 um² against the 1.1 goal of 838,000) and the power (55.59 mW against
+55.2), ``rebuilt`` (views not yet renewed) and ``record`` (cell area and
+excepted endpoints against the 1.1 figures). The goals were then restated
+for release 1.2 (``signoff/chalawan_lbt.toml``): the design's own cells keep
+the 838,000 um² and the spares add their 33,898 um², and the power is stated
+with the spares' share. The design's own cells came to 806,419 um², 3,376
+um² over release 1.1, from 129 more balancing buffers and 136 more hold
+buffers of the tree built again around the clusters.
+
+.. list-table:: Base, release 1.1 (run r11i) against release 1.2 (run r12a)
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - spare clusters, cells, area
+     - none
+     - 157, 2,669, 33,898 um² (4.20% of the other cells)
+   * - setup, slow corner (ns)
+     - +0.255
+     - +0.313 (``u_histogram.u_memory.rdata[29]`` to the macro's ``A_DIN[27]``)
+   * - hold, fast corner (ns)
+     - +0.076
+     - +0.084 (``gen_bank[2].u_slice.partial[60]`` to ``gen_bank[3]...partial[61]/SCD``)
+   * - ``clk_core`` skew and mean insertion, slow corner, clock report (ns)
+     - 1.012, 2.116
+     - 1.186, 2.166
+   * - hold buffers, tie cells (other than the spares')
+     - 1,348, 627
+     - 1,484, 627
+   * - cell area (um²)
+     - 803,040
+     - 840,318 (806,419 without spares)
+   * - power, typical, workload (mW)
+     - 55.00, clock 14.35
+     - 55.59, clock 14.83; spares' leakage 0.5 uW
+   * - wire length (um)
+     - 2,637,500
+     - 2,669,489
+   * - placed cells (macros excluded)
+     - 41,410
+     - 44,342 (41,673 without spares)
+
+The power rose by 0.59 mW, 0.49 mW of it in the clock network. The spares
+themselves draw no clock power (their clocks are tied) and leak 0.5 uW
+(sign-off's leakage 12.28 uW against 11.81), so the rest comes from the tree
+built again around the clusters: 721 balancing buffers against 592. The
+``clk_core`` skew grew from 1.012 to 1.186 ns; its latest sink is again a
+leaf of bank 3's slices (``u_matched_filter.gen_bank[3].u_slice.pair[1][22]``
+at 3.172 ns on ``clock_leaf_net_918206``). The fix named for that (one clock
+gate for each side of bank 3) was not tried in this run. The clock report's
+published figures now follow the 1.2 base (``scripts/clock_report.tcl``).
+
+Worst paths of the base by mode and corner (sign-off, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, slow
+     - +0.313, ``u_histogram.u_memory.rdata[29]`` to the macro's ``A_DIN[27]``
+     - +0.232, ``gen_bank[2].u_slice.pair[2][37]`` to ``partial[64]/D``
+   * - func, typical
+     - +2.434, ``scan_in[5]`` to ``gen_threshold[2].low_word[22]/SCD``
+     - +0.136, ``u_energy_detector.window_energy[18]`` to ``g_bank[4].energy[26]/SCD``
+   * - func, fast
+     - +2.824, as typical
+     - +0.084, ``gen_bank[2].u_slice.partial[60]`` to ``gen_bank[3].u_slice.partial[61]/SCD``
+   * - shift, slow
+     - +0.446, ``scan_en`` to ``gen_bank[3].u_slice.partial[66]/SCE``
+     - +0.232, as func
+   * - shift, typical
+     - +3.411, as slow
+     - +0.136, as func
+   * - shift, fast
+     - +5.088, as slow
+     - +0.084, as func
+
+ECO two
+-------
+
+The patch of 1.1 (5 gates and a flop) maps onto the spare types as 3
+``o21ai_1``, 2 ``nand2_1`` and 3 ``inv_1`` and the flop, checked exhaustively
+over its 9 inputs and then against the new netlist at every register, macro
+input and port. The script took spares of clusters 88, 98, 99, 100 and 108,
+41.7 to 93.8 um from the cells' first places, clocked the flop
+(``spare_99_sdfrbp_1_0``) from ``clknet_leaf_218_clk_core_regs`` 19.9 um away
+and put it into chain between ``group_word[0][5]`` and ``group_word[0][7]``.
+The first routing round left 3 violations with three other nets in the way,
+none with a held shape; the second round routed them with the change (33
+nets in all, 0 violations):
+
+.. code-block:: text
+
+   [WARNING FLW-0995] 3 DRC violations; 3 other nets in the way may move on the ECO's layers:
+       clknet_leaf_165_clk_core_regs log_active_buffer net15452
+   [INFO FLW-0994] ECO routing spliced: 33 nets (33 whole, 0 joined, 0 cut back), 910 shapes added, 620 removed.
+   routed: ECO setup slack 1.191 ns (spare_99_inv_1_0/Y), hold slack 0.160 ns (spare_99_sdfrbp_1_0/SCD);
+       design setup 0.312 ns, hold 0.084 ns
+   [INFO FLW-0954] ECO eco2: 9 spares used, 0 cells moved, 0 added and 0 removed.
+
+The own mask comparison of the two routed DEFs (``scripts/mask_diff.py``):
+
+.. code-block:: text
+
+   base layers: 139806 components at the start, 0 placements differ
+   Metal1: 417 shapes at the start, 7 added, 0 removed
+   Metal2: 228713 shapes at the start, 295 added, 212 removed
+   Metal3: 110597 shapes at the start, 145 added, 80 removed
+   Metal4: 18485 shapes at the start, 23 added, 5 removed
+   Metal5: 15936 shapes at the start, 0 added, 0 removed
+   Via4: 24026 shapes at the start, 0 added, 0 removed
+   masks changed: Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3
+   PASS held masks unchanged
+
+Its sign-off run passed ``frozen`` (14 of 14 items, ``base_layers`` and the
+held layers among them, the spare flop as the one allowed clock-tree change),
+``equiv``, ``slack``, ``routing``, ``antenna``, ``drc`` and ``lvs``.
