@@ -534,8 +534,9 @@ the bench run or flow run that covers it. Bench runs are named by their
      - minor
      - A jumper moves wire to the layer above, so a violation on Metal4
        would need Metal5, which a metal-only change holds.
-     - Jumpers on the changed nets, and the ECO stops on any violation left.
-       Connecting a cluster's spare diode is not scripted.
+     - Jumpers on the changed nets; a net that still breaks the rule takes
+       the free spare diode nearest one of its loads in the next routing
+       round, and the ECO stops if none is left.
      - antenna check of the ECO's routing (``flow/eco_route.py``) and the
        ``antenna`` check of each ECO sign-off
    * - R50
@@ -602,7 +603,7 @@ the bench run or flow run that covers it. Bench runs are named by their
      - minor
      - The specification's scan and clock sections say every flop is on a
        chain and every clock net runs on Metal4 and Metal5, which the free
-       spare flops and an ECO's clock wires on Metal2 to Metal4 break.
+       spare flops and an ECO's clock wires on Metal1 to Metal4 break.
      - The specification states both exceptions (Spare cells).
      - CI floorplan check; ``frozen`` of each ECO (held layers)
    * - R58
@@ -612,3 +613,15 @@ the bench run or flow run that covers it. Bench runs are named by their
      - The spare cells are made FIRM before the tree (FLW-985), so later
        legalization leaves them.
      - tree stage of run r12a; ``make own-spares`` on the routed base
+   * - R59
+     - serious
+     - With every other net held, the router cannot reach some spare pins:
+       the base routed other nets' Metal2 over the spares while their inputs
+       were tied, and a tie net's wire runs across its cluster's cells (ECO
+       two on the 1.2 base: 6 violations that no iteration cleared).
+     - Metal1 may carry the change's wires, and the nets in the way that
+       have no shape on a held layer are routed again with the change in the
+       next round (FLW-995). A net in the way with a held shape is named
+       (FLW-998) and stays.
+     - ECO two on the 1.2 base (``runs/signoff_r12.rst``: two rounds, 33 nets,
+       0 violations; ``frozen`` held layers 0 changes)

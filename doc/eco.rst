@@ -229,7 +229,7 @@ base for three reasons.
 - Only the flops that an ECO uses become new sinks, and the configuration's
   ``[frozen]`` ``clock_tree`` lists those under ``except``.
 
-The cost is a new sink on an existing leaf and a new clock wire on Metal2 to
+The cost is a new sink on an existing leaf and a new clock wire on Metal1 to
 Metal4. The leaf must have fewer than 8 sinks (the fanout limit), as in
 step 4 below. Each 100 um of new wire is about 0.02 pF with the flop's clock
 pin, and it delays every sink of an ``sg13g2_buf_4`` leaf by about 25 ps at
@@ -289,13 +289,14 @@ flops are such a case (Specification, Cluster places).
 Antennas
 ~~~~~~~~
 
-The changed nets are routed on Metal2 to Metal4 only, and no new diode can
+The changed nets are routed on Metal1 to Metal4 only, and no new diode can
 be placed. Router jumpers come first (``repair_antennas -jumper_only`` after
 the global route of the changed nets). A jumper moves part of the wire to
-the layer above, so only a violation on Metal2 or Metal3 can be jumped inside
-the allowed layers. If a violation remains, the script stops. Each cluster
-holds a spare diode (``sg13g2_antennanp``) for that case, tied in the base;
-connecting it is not yet scripted, since neither change has needed it.
+the layer above, so only a violation below Metal4 can be jumped inside the
+allowed layers. A net that still breaks the rule takes the free spare diode
+(``sg13g2_antennanp``) nearest one of its loads: the diode's pin leaves its
+tie net, joins the net, and the router runs again. If no free diode is
+left, the script stops.
 
 Cost of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,12 +339,16 @@ of the revision before and:
 6. routes the changed nets in a scratch session from the DEF
    (``flow/eco_route.py``). Every other net becomes a special net with its
    shapes near the change as fixed wires, so that the router moves none of
-   them, and the changed nets are routed on Metal2 to Metal4 only. A changed
+   them, and the changed nets are routed on Metal1 to Metal4 only. A changed
    net with no shape on a held layer is routed again whole. One with such
    shapes keeps them: the branches that led only to pins it lost are cut
-   back, and the pins it gained are routed to its kept pin nearest them. The
-   script stops if a cut would reach a held layer, if antenna violations
-   remain after jumpers, or if the router leaves a DRC violation;
+   back, and the pins it gained are routed to the kept segment nearest them.
+   Where the router leaves violations against other nets with no shape on a
+   held layer, those nets are routed again with the change in the next round;
+   a net that breaks the antenna rule takes a spare diode, and violations
+   among the changed nets alone get a round with up to 40 iterations of the
+   router in place of 10. The script stops if a cut would reach a held layer
+   or after six rounds;
 7. writes the new wires into the database (``flow/eco_splice.py``), checks
    that no changed net's shapes on a held layer differ from the start, and
    reads the database back through DEF to check that every changed net

@@ -224,7 +224,7 @@ insertion delay within 50 ps of them. The timing models also carry the
 insertion delay of each clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``).
 
-.. list-table:: Clock tree (ns), release 1.1 (run r11g), and change from 1.0
+.. list-table:: Clock tree (ns), release 1.2 (run r12a), and change from 1.1
    :header-rows: 1
 
    * - corner
@@ -233,24 +233,24 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
      - ``clk_reg`` mean insertion
      - ``clk_reg`` skew
    * - slow, 1.08 V, 125 C
-     - 2.116 (-0.059)
-     - 1.012 (-0.128)
-     - 0.575 (-0.314)
-     - 0.034 (-0.182)
+     - 2.166 (+0.050)
+     - 1.186 (+0.174)
+     - 0.584 (+0.009)
+     - 0.033 (-0.001)
    * - typical, 1.2 V, 25 C
-     - 1.364 (-0.032)
-     - 0.662 (-0.080)
-     - 0.369 (-0.199)
-     - 0.025 (-0.119)
+     - 1.397 (+0.033)
+     - 0.785 (+0.123)
+     - 0.375 (+0.006)
+     - 0.023 (-0.002)
    * - fast, 1.32 V, -40 C
-     - 0.936 (-0.023)
-     - 0.468 (-0.051)
-     - 0.247 (-0.138)
-     - 0.019 (-0.080)
+     - 0.959 (+0.023)
+     - 0.539 (+0.071)
+     - 0.250 (+0.003)
+     - 0.017 (-0.002)
 
-Against release 1.0 the ``clk_reg`` insertion fell by 0.14 to 0.31 ns and the
-``clk_core`` insertion by 23 to 59 ps, so a top level balanced to the figures
-of 1.0 must be balanced again to these.
+Against release 1.1 the ``clk_core`` insertion rose by 23 to 50 ps, since the
+tree was built again around the spare cells, so a top level balanced to the
+figures of 1.1 must be balanced again to these.
 
 Both resets are active low and asserted asynchronously. Each must stay low for
 at least 60 ns (three ``clk_reg`` periods) with both clocks running, and they
@@ -441,7 +441,7 @@ record (``runs/eco_r12.rst``).
 A further metal-only change is made the same way: its RTL patch goes into
 ``eco/`` beside the others, ``make`` synthesizes the patched copy and
 ``flow/eco.tcl`` maps the patch onto the free spares of the latest revision,
-routes the changed nets on Metal2 to Metal4 with every other wire held, and
+routes the changed nets on Metal1 to Metal4 with every other wire held, and
 stops if a spare type runs out or a held layer would change. Its own
 sign-off configuration keeps the same ``[frozen]`` table and goals. Each
 spare used is gone for later changes; ``make own-spares`` with ``SPARE_DB``

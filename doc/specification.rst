@@ -456,7 +456,7 @@ The plan is as follows.
      - Every clock net is routed on Metal4 (vertical) and Metal5
        (horizontal), a quarter of Metal2's resistance per micron, and the
        estimates use those layers for clock wires. A metal-only ECO routes
-       the clock wire of a spare flop that it uses on Metal2 to Metal4, since
+       the clock wire of a spare flop that it uses on Metal1 to Metal4, since
        Metal5 is held. A rule of double width and
        spacing on the nets above the leaves is in the flow but off, since the
        global router stopped on it in the incremental routes of the balancing.
@@ -471,12 +471,14 @@ The plan is as follows.
 The targets are a ``clk_core`` skew of at most 0.40 ns at the slow corner on
 the final extracted database and a ``clk_reg`` skew of at most 0.15 ns, with
 the mean insertion of ``clk_core`` near 2.2 ns at the slow corner. The
-figures below are those of the routed base design of release 1.1 (run r11g)
-with the flow's extracted parasitics (``runs/tree.rst``). ``clk_reg`` meets
-its target. ``clk_core`` does not: its tree left the stage at 0.209 ns, but
-the registers of bank 3's slices lie on both sides of the bank, so branches
-of those gated subtrees cross the bank twice through the channel at its west
-end, and the latest register sits 0.8 ns behind the mean. That miss is on
+figures below are those of the routed base design of release 1.2 (run r12a,
+with the spare cells) with the flow's extracted parasitics
+(``runs/signoff_r12.rst``; release 1.1's are in ``runs/tree.rst``).
+``clk_reg`` meets its target. ``clk_core`` does not: its tree left the stage
+at 0.202 ns, but the registers of bank 3's slices lie on both sides of the
+bank, so branches of those gated subtrees cross the bank twice through the
+channel at its west end, and the latest register sits 1.0 ns behind the
+mean. That miss is on
 the pending list. Because the tree is frozen with the netlist, the ECO revisions
 keep them. Skew is the latest minus the earliest arrival over every register
 and macro clock pin of the clock. The functional and shift modes give the same
@@ -491,20 +493,20 @@ figures.
      - ``clk_reg`` insertion
      - ``clk_reg`` skew
    * - slow, 1.08 V, 125 C
-     - 2.116
-     - 1.012
-     - 0.575
-     - 0.034
+     - 2.166
+     - 1.186
+     - 0.584
+     - 0.033
    * - typical, 1.2 V, 25 C
-     - 1.364
-     - 0.662
-     - 0.369
-     - 0.025
+     - 1.397
+     - 0.785
+     - 0.375
+     - 0.023
    * - fast, 1.32 V, -40 C
-     - 0.936
-     - 0.468
-     - 0.247
-     - 0.019
+     - 0.959
+     - 0.539
+     - 0.250
+     - 0.017
 
 The insertion delay must stay within 50 ps of the table at every corner.
 Sign-off counts the port budgets from the measured mean and cannot see the
@@ -742,7 +744,7 @@ Counts and cost
 
 The figures of release 1.1 come from a probe of the spare placement on the
 global placement of that release. The 1.2 base figures come from its own
-placement run and are not measured yet.
+run (r12a, ``runs/signoff_r12.rst``).
 
 .. list-table:: Spare clusters
    :header-rows: 1
@@ -752,19 +754,19 @@ placement run and are not measured yet.
      - base of release 1.2 (run r12a)
    * - clusters (lattice, dense, out of reach)
      - 157 (118, 24, 15)
-     - pending
+     - 157 (118, 24, 15)
    * - spare cells
      - 2,669
-     - pending
+     - 2,669
    * - spare area
      - 33,898 um², 4.22% of 803,040 um² of standard cells
-     - pending
+     - 33,898 um², 4.20% of the base's other 806,419 um²
    * - leakage, typical corner
      - 376 nW
-     - pending
+     - 0.47 uW more than release 1.1 at sign-off (12.28 against 11.81 uW)
    * - worst distance to a free spare of every type
      - not measured
-     - pending
+     - 107.0 um (``inv_1``) to 113.2 um (``buf_4``), ``make own-spares``
 
 The target is at most 5% of the standard-cell area. The base configuration's
 goal on ``cell_area_um2`` is 838,000 um², and the base of release 1.1 signed

@@ -872,6 +872,7 @@ proc route_changes {label} {
   set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
   set ::env(ECO_ROUTE_RELEASE) ${base}_release.txt
   set ::env(ECO_ROUTE_DIODES) ${base}_diodes.txt
+  set ::env(ECO_ROUTE_END_ITER) 10
   # Other nets in the router's way that have no shape on a held layer are
   # routed again with the change, and a net that breaks the antenna rule
   # takes a free spare diode, round by round
@@ -903,10 +904,13 @@ proc route_changes {label} {
       break
     }
     set code [lindex [dict get $options -errorcode] end]
-    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code ni {2 3} || $round >= 6} {
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code ni {2 3 4} || $round >= 6} {
       utl::error FLW 963 "ECO routing failed in round $round: $message"
     }
-    if {$code == 2} {
+    if {$code == 4} {
+      set ::env(ECO_ROUTE_END_ITER) 40
+      utl::info FLW 967 "ECO routing round [expr {$round + 1}] with up to 40 iterations of the detailed router."
+    } elseif {$code == 2} {
       set file [open ${base}_release.txt]
       set names [read $file]
       close $file

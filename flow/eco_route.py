@@ -253,6 +253,12 @@ if routed:
             print(f"[WARNING FLW-0995] {markers} DRC violations; {len(blocking)} other nets in the way "
                   f"may move on the ECO's layers: {' '.join(sorted(blocking))}")
             sys.exit(2)
+        # Violations among the change's own nets alone may clear with more
+        # iterations of the router, which the next round gives
+        if not held_blocking and "ECO_ROUTE_RELEASE" in env and env.get("ECO_ROUTE_END_ITER", "10") == "10":
+            print(f"[WARNING FLW-0995] {markers} DRC violations among the changed nets; "
+                  f"the next round gives the router more iterations.")
+            sys.exit(4)
         fail(f"Detailed routing of the change left {markers} DRC violations ({work}/eco_route_drc.rpt).")
     violating = []
     for name in routed:
