@@ -348,7 +348,7 @@ of the revision before and:
    a net that breaks the antenna rule takes a spare diode, and violations
    among the changed nets alone get a round with up to 40 iterations of the
    router in place of 10. The script stops if a cut would reach a held layer
-   or after six rounds;
+   or after eight rounds;
 7. writes the new wires into the database (``flow/eco_splice.py``), checks
    that no changed net's shapes on a held layer differ from the start, and
    reads the database back through DEF to check that every changed net

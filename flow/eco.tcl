@@ -904,7 +904,7 @@ proc route_changes {label} {
       break
     }
     set code [lindex [dict get $options -errorcode] end]
-    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code ni {2 3 4} || $round >= 6} {
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code ni {2 3 4} || $round >= 8} {
       utl::error FLW 963 "ECO routing failed in round $round: $message"
     }
     if {$code == 4} {

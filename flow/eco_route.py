@@ -304,7 +304,13 @@ after = wires.read_def_nets(f"{work}/eco_routed.def", set(routed))
 result = {}
 for name, entry in plan.items():
     add = after.get(name, []) if entry["mode"] != "prune" else []
-    if entry["mode"] != "prune" and not add:
+    # A tie net whose every load was taken keeps its driver alone, with
+    # nothing to route
+    terminals = len(entry["pins"]) + (1 if entry.get("anchor") else 0)
+    net = wires.find_net(block, name)
+    if net is not None and entry["mode"] == "full":
+        terminals += len(list(net.getBTerms()))
+    if entry["mode"] != "prune" and not add and terminals > 1:
         fail(f"Net {name} has no routing after detailed routing.")
     if any(wires.is_held(element) for element in add):
         fail(f"Net {name} was routed on a held layer.")

@@ -352,3 +352,23 @@ without macros.
      - 803,040 / 803,160 / 803,900
      - 41,410 / 41,416 / 41,447
      - signoff_r11i.rst
+   * - r12a, release 1.2 candidate: base with 157 spare clusters, from an empty build folder
+     - GDS, whole sign-off (base): every design check passes; FAIL on goals of 1.1 (area, power; restated for 1.2), rebuilt and record
+     - +0.313
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 840,318 (806,419 without spares)
+     - 44,342 (2,669 spares)
+     - signoff_r12.rst
+   * - r12a, ECO two metal-only on the r12a base
+     - GDS, whole sign-off (eco2): every design check passes, frozen base layers and held layers 0 changes; FAIL on rebuilt and record
+     - +0.312
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 840,318
+     - 44,342 (9 spares used)
+     - signoff_r12.rst

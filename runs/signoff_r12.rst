@@ -156,3 +156,39 @@ The own mask comparison of the two routed DEFs (``scripts/mask_diff.py``):
 Its sign-off run passed ``frozen`` (14 of 14 items, ``base_layers`` and the
 held layers among them, the spare flop as the one allowed clock-tree change),
 ``equiv``, ``slack``, ``routing``, ``antenna``, ``drc`` and ``lvs``.
+
+ECO one
+-------
+
+ECO one starts from ECO two's routed database. Its first attempt stopped in
+the patch comparison: the log-overrun register of ECO two is the spare flop
+``spare_99_sdfrbp_1_0`` there, so the comparison saw a register gone and a
+new one. The ECO script now gives a spare flop that a change makes a
+register the register's name as a property (``eco_register``), and the
+connectivity dump and the changed endpoints use it. The patch (25 cells of
+1.1) then maps onto 19 gates of the spare types and the eight flags'
+flops. Each flag's flop took the spare whose cost, the distance from its
+first place plus twice its clock wire to a leaf of its channel's gated
+branch with room, was least; that put them 60 to 354 um from their first
+places and 10 to 156 um from their leaves.
+
+The second attempt stopped where the scan stitching opened a chain on the
+net ``record[55]``, whose branch to the next scan input runs on Metal5
+(FLW-990). Chain positions on a net with wires on a held layer are now
+left out. The third attempt routed in six rounds:
+
+.. code-block:: text
+
+   round 1: 93 nets (89 whole, 4 joined to kept shapes); 16 violations, 12 other nets in the way
+   round 2: 105 nets; 2 violations, 1 other net in the way
+   round 3: 106 nets; 1 violation among the changed nets (Metal1 spacing of eco_net_1)
+   round 4: up to 40 iterations; 2 violations, 1 other net in the way (_20083_)
+   round 5: 107 nets, clean; net13295 breaks the antenna rule: spare_118_antennanp_0
+   round 6: 109 nets, clean, no antenna violation
+   [ERROR FLW-0990] Net spare_108_tie_net_0 has no routing after detailed routing.
+
+That tie net had lost every load to the change, so its driver was its only
+pin and there was nothing to route. The check now asks for routing only on
+a net with two terminals or more, and the round limit was raised from six
+to eight. The fourth attempt had not ended when this record was written;
+ECO one's figures, views and sign-off are open.

@@ -14,23 +14,32 @@ L-shaped outline, delivered in three revisions: the base, ECO two (a sticky
 log-overrun flag) and ECO one on top of it (a burst ends after two low
 windows).
 
-![Routed base design](runs/routed.png)
+![Routed base design with its spare cells](runs/routed_spares.png)
 
-The routed base block of release 1.1 (run r11g; `runs/routed_1_0.png` is
-release 1.0): four history banks in face-to-face pairs along the
-north edge, the log buffers and the histogram macro in the south-east arm,
-the notch for the channelizer in the south-west, TopMetal1 supply straps
-over the whole L.
+The routed base block of release 1.2 (run r12a), with its 157 clusters of
+spare cells in green (`runs/routed.png` shows every wire, `runs/routed_1_1.png`
+and `runs/routed_1_0.png` the earlier releases): four history banks in
+face-to-face pairs along the north edge, the log buffers and the histogram
+macro in the south-east arm, the notch for the channelizer in the south-west,
+TopMetal1 supply straps over the whole L.
 
 **Release 1.1 is signed off in all three revisions at commit 3073d7e.** One
 `make signoff` of that commit, run in this folder with `build/` linked to an
 empty folder (run r11i, `runs/signoff_r11i.rst`), printed SIGNOFF PASS for the
 base (31 checks), ECO two (32) and ECO one (32), and `signoff run --release`
-on each printed SIGNOFF PASS as well. Its figures equal those of the runs
-that first built them (r11g for the base and ECO two, r11h for ECO one). The
-targets table below says which 1.1 targets are met: skew, tie cells, hold
-buffers and the clock-tree pins changed after routing are missed and listed
-with their causes.
+on each printed SIGNOFF PASS as well.
+
+**Release 1.2 is in progress** (`runs/signoff_r12.rst`): the base carries
+spare cells, and both ECOs are derived again from them as metal-only
+changes. On the candidate run r12a the base and ECO two pass every check of
+the design at sign-off (ECO two: no instance added, removed, moved or
+resized; the base layers and every layer from Via4 up unchanged), and
+failed only `rebuilt` and `record`, whose views and recorded figures were
+renewed afterwards. ECO one is not built yet: its metal-only routing
+converged only in the sixth round, and the script then stopped on a tie net
+left without loads (fixed; the run again had not ended when this was
+written). The release run (`make signoff` from an empty build folder and
+`signoff run --release` on each revision) has not been made.
 
 ### Release history
 
@@ -66,6 +75,32 @@ with their causes.
 - **1.1, commit 3073d7e**, run r11i: `make signoff` from an empty build
   folder and `signoff run --release`, SIGNOFF PASS in all six runs
   (`runs/signoff_r11i.rst`).
+- 1.2 candidate, run r12a (commits 4516a27 to the present): spare cells in the
+  base, metal-only ECOs (`runs/signoff_r12.rst`). Base and ECO two built and
+  signed off on every design check; ECO one not built yet.
+
+### Targets of 1.2
+
+Measured on the candidate run r12a (`runs/signoff_r12.rst`), not yet on a
+release run. Reach and mask lists come from the project's scripts
+(`make own-spares`, `scripts/mask_diff.py`), skew and insertion from
+`make own-clock`, the rest from the sign-off runs.
+
+| item | 1.1 (r11i) | 1.2 target | 1.2 (r12a): base / ECO two / ECO one | met |
+|---|---|---|---|---|
+| spare cells in the base | none | the plan's mix and count, at most 5% of the standard-cell area | 157 clusters, 2,669 cells, 33,898 um2: 4.20% of the other cells (806,419 um2) | yes |
+| spare reach (own script on the routed base) | | every register within 120 um of a spare flop and of every spare gate type | worst 108.1 um to a flop, 113.2 um to any type (`buf_4`) | yes |
+| ECO instances added / removed / moved / resized | ECO two 6 / 0 / 0 / -, ECO one 27 / 0 / 0 / - | 0 / 0 / 0 / 0 in each ECO | ECO two 0 / 0 / 0 / 0 (9 spares used, 33 nets rerouted); ECO one not built yet (see Open) | ECO two yes; ECO one open |
+| base layers of each ECO (`[frozen]` `base_layers`) | all changed | unchanged | ECO two unchanged (0 changes); ECO one not built yet | ECO two yes; ECO one open |
+| masks changed by each ECO | every layer | at most Metal1 to Metal4 and Via1 to Via3; Via4 and above held | ECO two Metal1 to Metal4, Via1 to Via3 (held layers 0 changes at sign-off); ECO one not built yet | ECO two yes; ECO one open |
+| worst setup slack, slow corner, sign-off | +0.255 ns | at least +0.150 ns | +0.313 / +0.312 / not built | base, ECO two yes |
+| worst hold slack, fast corner, sign-off | +0.076 / +0.076 / +0.069 ns | at least +0.050 ns | +0.084 / +0.084 / not built | base, ECO two yes |
+| slew at every clock-tree pin, typical corner | 123.0 ps | at most 150 ps | 103.4 ps at sign-off (base) | yes |
+| `clk_core` skew, slow corner, clock report | 1.012 ns | no worse than 1.1 (the 0.40 ns row of 1.1 stays listed) | 1.186 ns; mean insertion 2.166 ns | no |
+| LEF abstract `views/base` | 1.1 | identical to 1.1 | identical | yes |
+| busy-flag latency, stream throughput | 6 cycles, 245.76 Msps | unchanged, every revision | 6 cycles, 245.76 Msps in base and ECO two; ECO one not built (its patched RTL passes the bench as in 1.1) | base, ECO two yes |
+| cell area, power (typical, workload) | 803,043 um2, 55.00 mW | stated, with the spares' share of each | 840,318 um2, of which spares 33,898 (4.0%); 55.59 mW, clock 14.83, spares' leakage 0.5 uW (under 0.01%) | stated |
+| verdict | SIGNOFF PASS, three revisions | SIGNOFF PASS, three revisions | not yet: base and ECO two failed only `rebuilt` and `record` on the candidate; release run not made | no |
 
 ### Targets of 1.1
 
@@ -157,7 +192,7 @@ for the base.
 ## Status
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`),
-the review table (`doc/design_review.rst`, R1 to R38), the reference model,
+the review table (`doc/design_review.rst`, R1 to R59), the reference model,
 the full RTL at 16 taps (frozen), the self-checking testbench (now in the
 lock), the constraints by mode, the flow from RTL to a routed, filled GDS with
 the outline frozen as numbers, eight scan chains, the power grid with the
@@ -165,6 +200,30 @@ chip's TopMetal2 feed points, the hand-off views with their check, both ECOs,
 and the integration notes (`doc/integration.rst`). Release 1.0 is signed off
 in all three revisions at commit 4c5cb6d, release 1.1 at commit 3073d7e
 (run r11i).
+
+Open for 1.2 (`runs/signoff_r12.rst`; project rows under `release-1.2:` in
+`signoff/pending`):
+
+- ECO one on the 1.2 base. Its patch maps onto the spares (27 cells, the
+  eight flags on spare flops clocked from their channels' gated leaves), and
+  its routing needed six rounds: 13 other nets in the way routed again with
+  it, a round with 40 router iterations for a Metal1 spacing fault of one
+  new net, and two spare diodes for antenna faults. The sixth round was
+  clean, but the script stopped on a tie net whose loads had all been taken
+  (a single-pin net has no routing; fixed in `flow/eco_route.py`). The round
+  limit is now eight. Its build, views, own checks and sign-off are next.
+- The release run: `make signoff` from an empty build folder and `signoff
+  run --release` on each revision, after the ECO one build. `runs/signoff.csv`
+  was renewed for the base and ECO two from the record runs of r12a.
+- `clk_core` skew 1.186 ns on the 1.2 base against the target of no worse
+  than 1.1 (1.012 ns); the latest sink is again a leaf of bank 3's slices.
+  The named fix (a clock gate for each side of bank 3) was not tried.
+- Power 55.59 mW against 1.1's 55.00 (the 1.2 target states it): the clock
+  network draws 0.49 mW more in the tree built again around the clusters.
+- The spare flops of ECO one went up to 354 um from their first places,
+  because a flop's cost counts twice its clock wire to a leaf with room of
+  its own gated branch; the effect on timing is known only once ECO one is
+  built.
 
 Open after 1.1 (`signoff/pending`; its rows under `release-1.1:tree:` are the
 project's own, which no sign-off check reads):
