@@ -155,7 +155,28 @@ The own mask comparison of the two routed DEFs (``scripts/mask_diff.py``):
 
 Its sign-off run passed ``frozen`` (14 of 14 items, ``base_layers`` and the
 held layers among them, the spare flop as the one allowed clock-tree change),
-``equiv``, ``slack``, ``routing``, ``antenna``, ``drc`` and ``lvs``.
+``equiv``, ``slack``, ``routing``, ``antenna``, ``drc`` and ``lvs``, and the
+goals of no cell added, removed, moved or resized (33 nets rerouted). Its
+own checks passed: scan flush of the eight chains (6,389 registers, 156 free
+spare flops left out), four-state reset test of the patched RTL, TopMetal2,
+the clock report at three corners and two modes against the 1.2 base's
+figures, the views check at three corners, and the mask comparison.
+
+Record runs
+-----------
+
+With the base's goals restated and the views of the base and ECO two
+renewed (``make views-commit``; the LEFs are unchanged), ``signoff run
+--record`` of each (own ``--out``, run r12b, on the same databases) printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS chalawan_lbt: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS chalawan_lbt-eco2: 31 passed; not applicable: levels, faults, record
+
+They wrote the figures of both into ``runs/signoff.csv``. These are
+candidate runs; the release run from an empty build folder, with
+``--release``, is still to be made once ECO one is built.
 
 ECO one
 -------

@@ -34,8 +34,9 @@ spare cells, and both ECOs are derived again from them as metal-only
 changes. On the candidate run r12a the base and ECO two pass every check of
 the design at sign-off (ECO two: no instance added, removed, moved or
 resized; the base layers and every layer from Via4 up unchanged), and
-failed only `rebuilt` and `record`, whose views and recorded figures were
-renewed afterwards. ECO one is not built yet: its metal-only routing
+failed only `rebuilt` and `record`. With the views renewed and the figures
+recorded, `signoff run --record` of each on the same databases (run r12b)
+printed SIGNOFF PASS: base 30 checks, ECO two 31. ECO one is not built yet: its metal-only routing
 converged only in the sixth round, and the script then stopped on a tie net
 left without loads (fixed; the run again had not ended when this was
 written). The release run (`make signoff` from an empty build folder and
