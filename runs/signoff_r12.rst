@@ -211,5 +211,26 @@ left out. The third attempt routed in six rounds:
 That tie net had lost every load to the change, so its driver was its only
 pin and there was nothing to route. The check now asks for routing only on
 a net with two terminals or more, and the round limit was raised from six
-to eight. The fourth attempt had not ended when this record was written;
-ECO one's figures, views and sign-off are open.
+to eight.
+
+The fourth attempt built ECO one: 29 spares used (19 gates, 8 flops and 2
+diodes), 109 nets routed and spliced, and no instance added, removed or
+moved. Its timing misses the setup goal by far:
+
+.. code-block:: text
+
+   [INFO FLW-0994] ECO routing spliced: 109 nets (105 whole, 4 joined, 0 cut back), 3920 shapes added, 2099 removed.
+   routed: ECO setup slack -0.742 ns (spare_109_o21ai_1_0/Y), hold slack 0.087 ns (spare_98_sdfrbp_1_0/SCD);
+       design setup -0.742 ns, hold 0.084 ns
+   Startpoint: u_segmenter.decision_channel[1]$_DFF_P_
+   Endpoint: u_segmenter.duty_address[3]$_SDFF_PN1_
+
+The path runs from the segmenter's decision register through patch gates on
+spares of different clusters (``spare_109_o21ai_1_0`` among them) to the
+duty address. The spare choice prices only the new wire's load on a start
+driver with little slack in the start database, and that driver had slack
+to spare there; the delay of the patch path itself, through gates up to
+240 um from their first places, is not priced. The next step is to price
+the arrival at each patch cell through the chosen spares, and to time the
+patch path before routing. ECO one's views, own checks and sign-off were
+not run.

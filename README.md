@@ -36,10 +36,9 @@ the design at sign-off (ECO two: no instance added, removed, moved or
 resized; the base layers and every layer from Via4 up unchanged), and
 failed only `rebuilt` and `record`. With the views renewed and the figures
 recorded, `signoff run --record` of each on the same databases (run r12b)
-printed SIGNOFF PASS: base 30 checks, ECO two 31. ECO one is not built yet: its metal-only routing
-converged only in the sixth round, and the script then stopped on a tie net
-left without loads (fixed; the run again had not ended when this was
-written). The release run (`make signoff` from an empty build folder and
+printed SIGNOFF PASS: base 30 checks, ECO two 31. ECO one is built as a metal-only change (29 spares,
+no instance added, removed or moved) but misses setup by 0.742 ns through
+its patch gates on spares of several clusters, and is not signed off. The release run (`make signoff` from an empty build folder and
 `signoff run --release` on each revision) has not been made.
 
 ### Release history
@@ -91,11 +90,11 @@ release run. Reach and mask lists come from the project's scripts
 |---|---|---|---|---|
 | spare cells in the base | none | the plan's mix and count, at most 5% of the standard-cell area | 157 clusters, 2,669 cells, 33,898 um2: 4.20% of the other cells (806,419 um2) | yes |
 | spare reach (own script on the routed base) | | every register within 120 um of a spare flop and of every spare gate type | worst 108.1 um to a flop, 113.2 um to any type (`buf_4`) | yes |
-| ECO instances added / removed / moved / resized | ECO two 6 / 0 / 0 / -, ECO one 27 / 0 / 0 / - | 0 / 0 / 0 / 0 in each ECO | ECO two 0 / 0 / 0 / 0 (9 spares used, 33 nets rerouted); ECO one not built yet (see Open) | ECO two yes; ECO one open |
+| ECO instances added / removed / moved / resized | ECO two 6 / 0 / 0 / -, ECO one 27 / 0 / 0 / - | 0 / 0 / 0 / 0 in each ECO | ECO two 0 / 0 / 0 / 0 (9 spares used, 33 nets rerouted, by sign-off); ECO one 0 / 0 / 0 by its script (29 spares, 109 nets), not signed off | ECO two yes; ECO one open |
 | base layers of each ECO (`[frozen]` `base_layers`) | all changed | unchanged | ECO two unchanged (0 changes); ECO one not built yet | ECO two yes; ECO one open |
 | masks changed by each ECO | every layer | at most Metal1 to Metal4 and Via1 to Via3; Via4 and above held | ECO two Metal1 to Metal4, Via1 to Via3 (held layers 0 changes at sign-off); ECO one not built yet | ECO two yes; ECO one open |
-| worst setup slack, slow corner, sign-off | +0.255 ns | at least +0.150 ns | +0.313 / +0.312 / not built | base, ECO two yes |
-| worst hold slack, fast corner, sign-off | +0.076 / +0.076 / +0.069 ns | at least +0.050 ns | +0.084 / +0.084 / not built | base, ECO two yes |
+| worst setup slack, slow corner, sign-off | +0.255 ns | at least +0.150 ns | +0.313 / +0.312 / -0.742 by the ECO script's timing (not signed off) | base, ECO two yes; ECO one no |
+| worst hold slack, fast corner, sign-off | +0.076 / +0.076 / +0.069 ns | at least +0.050 ns | +0.084 / +0.084 / +0.084 by the ECO script's timing | base, ECO two yes; ECO one open |
 | slew at every clock-tree pin, typical corner | 123.0 ps | at most 150 ps | 103.4 ps at sign-off (base) | yes |
 | `clk_core` skew, slow corner, clock report | 1.012 ns | no worse than 1.1 (the 0.40 ns row of 1.1 stays listed) | 1.186 ns; mean insertion 2.166 ns | no |
 | LEF abstract `views/base` | 1.1 | identical to 1.1 | identical | yes |
@@ -205,14 +204,16 @@ in all three revisions at commit 4c5cb6d, release 1.1 at commit 3073d7e
 Open for 1.2 (`runs/signoff_r12.rst`; project rows under `release-1.2:` in
 `signoff/pending`):
 
-- ECO one on the 1.2 base. Its patch maps onto the spares (27 cells, the
-  eight flags on spare flops clocked from their channels' gated leaves), and
-  its routing needed six rounds: 13 other nets in the way routed again with
-  it, a round with 40 router iterations for a Metal1 spacing fault of one
-  new net, and two spare diodes for antenna faults. The sixth round was
-  clean, but the script stopped on a tie net whose loads had all been taken
-  (a single-pin net has no routing; fixed in `flow/eco_route.py`). The round
-  limit is now eight. Its build, views, own checks and sign-off are next.
+- ECO one on the 1.2 base. Its patch maps onto the spares (19 gates and the
+  eight flags on spare flops clocked from their channels' gated leaves), its
+  routing converged in six rounds (13 other nets in the way routed again
+  with it, a round with 40 router iterations, two spare diodes for antenna
+  faults), and it adds, removes and moves no instance. It misses setup by
+  0.742 ns on `u_segmenter.decision_channel[1]` to `duty_address[3]`
+  through `spare_109_o21ai_1_0`: the spare choice prices the new wire's load
+  on a critical start driver, not the delay of the patch path through spares
+  of several clusters. Timing the patch path in the choice is next, then its
+  views, own checks and sign-off.
 - The release run: `make signoff` from an empty build folder and `signoff
   run --release` on each revision, after the ECO one build. `runs/signoff.csv`
   was renewed for the base and ECO two from the record runs of r12a.
