@@ -440,9 +440,10 @@ the bench run or flow run that covers it. Bench runs are named by their
        less than 0.3 ns would be left. Where the chosen spare still leaves
        less, the input goes through one spare buffer per start net at that
        net's nearest start pin (Engineering changes, Choosing a spare).
-     - metal-only ECO one on the 1.2 base (``runs/eco_r12.rst``: chosen
-       spares, isolations, setup of the decision paths) and the ECO
-       configuration's ``goals``
+     - metal-only ECO one on the 1.2 base (``runs/signoff_r12.rst``): open.
+       It misses setup by 0.742 ns from ``decision_channel[1]`` through
+       patch gates on spares of several clusters; the rule prices the start
+       driver's load but not the patch path's own delay
    * - R40
      - serious
      - A ``dont_touch`` spare flop stops the tree builder (ODB-0370), and

@@ -363,7 +363,7 @@ of the revision before and:
 The filler cells stay as they are, and no metal fill is drawn by the flow,
 so nothing is filled again. There is no hold or setup step after routing: a
 metal-only change can only use more spares there, and neither ECO has needed
-one (runs/eco_r12.rst). The cell-adding mode of release 1.1, with its setup
+one (runs/signoff_r12.rst). The cell-adding mode of release 1.1, with its setup
 and hold steps, is gone from the script. It serves changes made before the
 base's masks, and release 1.1 keeps it at its own commit.
 
