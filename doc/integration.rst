@@ -436,7 +436,7 @@ start database, so the masks that a change may touch are these:
      - as for ECO two
 
 The masks that each change actually touches, layer by layer, are in its run
-record (``runs/eco_r12.rst``).
+record (``runs/signoff_r12.rst``).
 
 A further metal-only change is made the same way: its RTL patch goes into
 ``eco/`` beside the others, ``make`` synthesizes the patched copy and
