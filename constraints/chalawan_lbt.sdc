@@ -83,8 +83,8 @@ set_false_path -hold -from [port_registers clk_reg] -to [get_clocks clk_core]
 
 # The core's acknowledge level, the read data it qualifies and the core
 # reset cross back into the register port's clk_reg flops the same way.
-# They start at registers: scan_en and the stream inputs are also timed
-# against clk_core, and the shift mode times scan_en into the clk_reg flops
-# as a plain input at the shift budget.
+# They start at registers, since the stream and test inputs also carry input
+# delays on clk_core and keep their own constraints: in the shift mode,
+# scan_en into the clk_reg flops has the bound from its pin and no hold check.
 set_max_delay 7.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [port_registers clk_reg]
 set_false_path -hold -from [all_registers -clock clk_core] -to [port_registers clk_reg]

@@ -13,8 +13,9 @@ source constraints/chalawan_lbt.sdc
 
 # Test controls
 # With scan_en and test_mode free, their paths reach flops of both clocks at
-# functional periods, which no mode times. The signoff modes hold them by
-# case analysis, so here they are only bounded to one core period. Their
+# functional periods, which no mode times. The functional sign-off mode holds
+# both by case analysis and the shift mode holds test_mode and bounds scan_en
+# as here, so here they are only bounded to one core period. Their
 # input delay is taken off first: counted from the tree's mean arrival it left
 # under a nanosecond for the reset and scan-enable trees, and repair after the
 # clock tree then chased 9,000 recovery misses that no mode has.

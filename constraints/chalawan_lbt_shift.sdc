@@ -10,9 +10,9 @@ set reg_budget 5.0
 set test_budget 5.0
 
 # Shift with the reset synchronizers bypassed
-# Only test_mode is held. scan_en is timed as an input at the shift budget,
-# so the scan-enable tree from its pin to every SE pin and clock-gate test
-# enable is timed in this mode.
+# Only test_mode is held. scan_en is left free, so the shift and the capture
+# paths are both timed at the shift period; the scan-enable tree itself is
+# bounded from the pin below, with no hold check.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/chalawan_lbt.sdc
