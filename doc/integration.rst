@@ -262,10 +262,11 @@ to 7.5 ns from the pin and check no hold on them.
 
 After a core reset the block clears its histogram and history memories for
 256 core cycles (1.92 us) and then sets ``STATUS.INIT_DONE``. Until then it
-drops stream beats and leaves register requests unacknowledged. A request
-that the host holds through a register-port reset is captured at the third
-``clk_reg`` edge after ``rst_reg_n`` rises. In ``test_mode`` both
-synchronizers are bypassed, and the reset pins drive the flops directly.
+drops stream beats and leaves register requests unacknowledged.
+``reg_req`` must be low when ``rst_reg_n`` rises, as it is when the host is
+reset with the port. A request raised after the rise is captured from the
+third ``clk_reg`` edge after it. In ``test_mode`` both synchronizers are
+bypassed, and the reset pins drive the flops directly.
 
 Port budgets
 ------------

@@ -55,7 +55,9 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - interrupt, registered: it follows ``IRQ_STATUS & IRQ_ENABLE`` (high
+       while not zero) one ``clk_core`` cycle later, and ``IRQ_STATUS`` takes
+       an event at the edge that ends the event's cycle
    * - ``clk_reg``
      - in
      - 1
@@ -129,15 +131,21 @@ An access is a four-phase handshake on ``clk_reg``. The host raises
 raises ``reg_ack``, with ``reg_rdata`` valid for a read from the same edge. The
 host then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request
 may start once ``reg_ack`` is low. A write's effect is done in the core before
-``reg_ack`` rises. The round trip takes about six ``clk_reg`` cycles for
-registers, a few more for histogram and log words.
+``reg_ack`` rises. For a register, ``reg_ack`` rises at the fourth or fifth
+``clk_reg`` edge after the edge that first samples ``reg_req`` high. A
+histogram word also waits for the increments queued ahead of it, at most 13 at
+three core cycles each. A log word takes one more core cycle, plus the
+logger's writes to that buffer, at most eight in a row.
 
-No request is acknowledged while the core is in reset or initialising. A
-request that the host holds through a core reset is served after
-initialisation, and one whose acknowledge was in flight when the core reset
-came is served again; since no access has a side effect that differs when it
-is repeated, the replay is harmless. A request raised while ``rst_reg_n`` is
-low is ignored; the host is expected to be in reset as well.
+Apart from an acknowledge already in flight when a core reset comes (see
+Concurrent requests), no request is acknowledged while the core is in reset or
+initialising. A request that the host holds through a core reset is served
+after initialisation, also one whose access the core performed before the
+reset. That replay is harmless: the reset has cleared every count, event, peak
+and counter that a repeat could undo, and the replay comes before any new
+record or event. ``reg_req`` must be low when ``rst_reg_n`` rises, as it is
+when the host is reset with the port. A request raised after the rise is
+captured from the third ``clk_reg`` edge after it.
 
 Register map
 ------------
@@ -201,7 +209,7 @@ listed read 0.
      - ``LOG_RELEASE``
      - WO
      - 
-     - [0] releases buffer 0, [1] releases buffer 1
+     - [0] releases buffer 0, [1] releases buffer 1; reads 0
    * - 0x009
      - ``TIME``
      - RO
@@ -295,9 +303,14 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The event wins and the bit stays set.
    * - register request during a core reset
      - Not acknowledged until the core has left reset and initialised; then
-       served once. An acknowledge in flight at the reset is cancelled and the
-       request is served again.
+       served once. An acknowledge that the core raised before the reset can
+       still rise on ``reg_ack``, with the data of the access it performed
+       before the reset, up to the third ``clk_reg`` edge after ``rst_core_n``
+       falls, and is then cleared at the next edge, even while ``reg_req`` is
+       high. A request still high when initialisation ends is served again.
    * - register request during a register-port reset
      - The request flop is held clear, so nothing is served. An access that
        the core has already performed stays performed, and its acknowledge is
        lost. The held address, data and write flag keep the host's values.
+       Writing a release or a W1C clear again after the reset also undoes the
+       records or events that arrived between the two writes.

@@ -145,7 +145,9 @@ that closes it does not count. The length saturates at 65,535. The burst's
 peak is the largest ``E`` among the windows counted in its length.
 
 The time counter ``T`` is 36 bits. It is cleared by the core reset and
-increments at every ``clk_core`` edge after that. A burst's start time is
+increments at every ``clk_core`` edge after that. ``T`` is 1 after the third
+``clk_core`` edge after ``rst_core_n`` rises, which is the first edge after the
+release. In ``test_mode`` it is 1 after the first edge. A burst's start time is
 ``T[35:5]`` in units of 32 core cycles (240 ns, wrapping after 515 s), taken at
 the edge that raises ``lbt_busy`` from the value of ``T`` in the cycle before
 that edge. For a window closed by a beat captured at edge k, that is
@@ -275,8 +277,11 @@ Burst logger
 Each closed burst gives one record. At most one window closes per cycle, so
 at most one record arrives per cycle, and the logger writes it in that cycle
 into the active log buffer (one RM_IHPSG13_1P_256x64_c2_bm_bist each, 256
-records). The logger always has priority on the macros, so records need no
-queue, even when eight close in consecutive cycles. A record goes to the active buffer at address ``COUNT[active]`` if
+records). For a window decided at edge k+5, the logger writes the record of
+the burst that it closes at edge k+6, and the burst-length and duty increments
+enter the histogram queue at that same edge. The logger always has priority on
+the macros, so records need no queue, even when eight close in consecutive
+cycles. A record goes to the active buffer at address ``COUNT[active]`` if
 that buffer is not full. Otherwise it goes to the other buffer if that one is
 not full, which then becomes active. Otherwise the record is dropped, and the
 base design keeps no trace of it. A buffer becomes full with its 256th record,
@@ -373,9 +378,14 @@ through a synchronizer and clears ``reg_ack`` and the acknowledge synchronizer
 at a ``clk_reg`` edge, so that ``reg_ack`` never falls between edges, and
 ``reg_rdata`` and the core's read-data register have no reset. The host
 therefore sees either an acknowledge with correct data or no acknowledge. An
-acknowledge in flight is cancelled, and the request that the host still holds
-is served again after initialisation. The minimum length lets the ``clk_reg``
-synchronizer capture the reset with margin.
+acknowledge that the core raised before the reset can still rise on
+``reg_ack``, with the data of the access it performed before the reset, up to
+the third ``clk_reg`` edge after ``rst_core_n`` falls. It is then cleared at
+the next edge, even while ``reg_req`` is high. A request still high when
+initialisation ends is served again. That replay is harmless: the reset has
+cleared every count, event, peak and counter that a repeat could undo, and the
+replay comes before any new record or event. The minimum length lets the
+``clk_reg`` synchronizer capture the reset with margin.
 
 A register-port reset alone clears the pin-side request, so the core sees the
 request fall within four core cycles and lowers its acknowledge. The captured
@@ -385,13 +395,9 @@ covers the core seeing the request low and lowering its acknowledge before the
 acknowledge synchronizer is released.
 
 Each reset synchronizer releases its domain at the second edge of its clock
-after the reset port rises. A request that the host holds through a
-register-port reset is therefore captured at the third ``clk_reg`` edge after
-``rst_reg_n`` rises, and is answered exactly as a request raised just before
-that edge.
-
-No register access has a side effect that differs when it is repeated. Clears
-and releases are writes, never reads, so a replayed request is harmless.
+after the reset port rises. ``reg_req`` must be low when ``rst_reg_n`` rises,
+as it is when the host is reset with the port. A request raised after the rise
+is captured from the third ``clk_reg`` edge after it.
 
 Clock tree
 ~~~~~~~~~~

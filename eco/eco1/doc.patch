@@ -3,7 +3,7 @@ ECO one, specification and interface: the two-window burst end.
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -217,7 +217,8 @@ listed read 0.
+@@ -225,7 +225,8 @@
       - ``THR_LOW[c]``
       - RW
       - 0
@@ -13,7 +13,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 0x020 + s
       - ``DET_THRESHOLD[s]``
       - RW
-@@ -304,6 +305,12 @@ Where two requests meet on one address or resource, the outcome is as follows.
+@@ -312,6 +313,12 @@
         A coefficient write while a sample is being correlated can give that
         one output from a mix of old and new taps, so coefficients are written
         while ``ENABLE`` is 0 or no signal is present.
@@ -26,9 +26,9 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - peak clear against a new correlation of that peak
       - The clear is applied first, so the peak then holds the new correlation.
     * - status or event clear against a new event
-@@ -320,7 +327,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
-        served once. An acknowledge in flight at the reset is cancelled and the
-        request is served again. The core reset clears ``LOG_OVERRUN``, and no
+@@ -332,7 +339,8 @@
+        high. A request still high when initialisation ends is served again.
+        The core reset clears ``LOG_OVERRUN``, and no
         record is dropped while the core is in reset, since the segmenter
 -       emits none then.
 +       emits none then. It also clears every open burst with its pending low
@@ -39,7 +39,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 diff --git a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -98,17 +98,31 @@ Busy decision and latency
+@@ -98,17 +98,31 @@
  ~~~~~~~~~~~~~~~~~~~~~~~~~
  
  At each window close the segmenter compares ``E[40:9]`` (the energy in units of
@@ -77,7 +77,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  Latency is counted in core cycles from edge k, at which the beat that closes
  the window is captured from the ``stream_*`` pins, to the edge at which
-@@ -130,10 +144,11 @@ the window is captured from the ``stream_*`` pins, to the edge at which
+@@ -130,10 +144,11 @@
     * - k+4
       - compare with the channel's high and low thresholds
     * - k+5
@@ -92,7 +92,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  Beats of other channels between these edges do not delay the decision.
  
  Bursts, duty cycle and records
-@@ -141,8 +156,10 @@ Bursts, duty cycle and records
+@@ -141,8 +156,10 @@
  
  A burst's length is the number of its windows: the window that opened it
  counts as 1, every following window that keeps it open adds 1, and the window
@@ -104,8 +104,8 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 +windows counted in its length.
  
  The time counter ``T`` is 36 bits. It is cleared by the core reset and
- increments at every ``clk_core`` edge after that. A burst's start time is
-@@ -191,16 +208,18 @@ about 0.26 s of the shortest windows (3.97 us) and 4.7 minutes of the longest
+ increments at every ``clk_core`` edge after that. ``T`` is 1 after the third
+@@ -193,16 +210,18 @@
  
  The duty cycle is measured per channel over periods of ``N = 16 << D``
  windows, with ``D = min(CONTROL.DUTY_SHIFT, 8)``. Each window of the channel

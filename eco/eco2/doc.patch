@@ -3,7 +3,7 @@ ECO two, specification and interface: STATUS.LOG_OVERRUN and its outcomes.
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -174,8 +174,9 @@ listed read 0.
+@@ -182,8 +182,9 @@
       - RO, W1C
       - 0
       - [0] ``INIT_DONE``, [1] ``FILTER_OVERFLOW`` (W1C), [2]
@@ -15,7 +15,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``IRQ_STATUS``
       - W1C
-@@ -249,6 +250,15 @@ writing 1 to it. An event bit of ``IRQ_STATUS`` is set by its event and stays
+@@ -257,6 +258,15 @@
  set until written with 1. Status and event bits are set again by an event in
  the same cycle as the clear, so no event is lost.
  
@@ -31,7 +31,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  Concurrent requests
  -------------------
  
-@@ -264,6 +274,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
+@@ -272,6 +282,11 @@
         next cycle in which the logger does not use that macro, and returns the
         word as it is then. Records below ``LOG_COUNTb`` never change until the
         buffer is released.
@@ -43,7 +43,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - buffer release while the logger switches buffers
       - A release is applied at the edge of the cycle in which the register
         block performs the write, before the logger's decision in that cycle.
-@@ -292,12 +307,27 @@ Where two requests meet on one address or resource, the outcome is as follows.
+@@ -300,7 +315,14 @@
     * - peak clear against a new correlation of that peak
       - The clear is applied first, so the peak then holds the new correlation.
     * - status or event clear against a new event
@@ -58,26 +58,33 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +       would clear.
     * - register request during a core reset
       - Not acknowledged until the core has left reset and initialised; then
-        served once. An acknowledge in flight at the reset is cancelled and the
--       request is served again.
-+       request is served again. The core reset clears ``LOG_OVERRUN``, and no
+        served once. An acknowledge that the core raised before the reset can
+@@ -308,9 +330,18 @@
+        before the reset, up to the third ``clk_reg`` edge after ``rst_core_n``
+        falls, and is then cleared at the next edge, even while ``reg_req`` is
+        high. A request still high when initialisation ends is served again.
++       The core reset clears ``LOG_OVERRUN``, and no
 +       record is dropped while the core is in reset, since the segmenter
 +       emits none then.
     * - register request during a register-port reset
       - The request flop is held clear, so nothing is served. An access that
         the core has already performed stays performed, and its acknowledge is
         lost. The held address, data and write flag keep the host's values.
+-       Writing a release or a W1C clear again after the reset also undoes the
+-       records or events that arrived between the two writes.
 +       The core still sees the request for up to four core cycles after
 +       ``rst_reg_n`` falls, so a write (a ``STATUS`` clear, say) can still be
 +       started and performed then. Either outcome is correct, the acknowledge
-+       is lost in both, and the host writes again after the reset.
++       is lost in both, and the host writes again after the reset. Writing a
++       release or a W1C clear again also undoes the records or events that
++       arrived between the two writes.
 +       ``LOG_OVERRUN`` is in the core and is not cleared by ``rst_reg_n``, and
 +       drops during the reset still set it.
 diff --git a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -279,7 +279,8 @@ records). The logger always has priority on the macros, so records need no
- queue, even when eight close in consecutive cycles. A record goes to the active buffer at address ``COUNT[active]`` if
+@@ -284,7 +284,8 @@
+ cycles. A record goes to the active buffer at address ``COUNT[active]`` if
  that buffer is not full. Otherwise it goes to the other buffer if that one is
  not full, which then becomes active. Otherwise the record is dropped, and the
 -base design keeps no trace of it. A buffer becomes full with its 256th record,
@@ -86,7 +93,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  which raises that buffer's interrupt event. The host releases a buffer by
  writing ``LOG_RELEASE``, which sets its count to zero.
  
-@@ -625,7 +626,8 @@ low bits. Events are one-cycle pulses.
+@@ -917,7 +918,8 @@
       - ``host_request`` (held until done), ``host_address[9:0]`` (buffer,
         record, half), ``buffer_release[1:0]``; back ``host_done``,
         ``host_rdata[31:0]``, ``buffer_full[1:0]``, ``full_event[1:0]``,
