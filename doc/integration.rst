@@ -326,7 +326,8 @@ more.
      - ``scan_en``
      - ``clk_core``
      - held at 0
-     - input 0 and 5.0
+     - changes only while both clocks are stopped; 7.5 from the pin, no hold
+       check
    * - test mode
      - ``test_mode``
      -
@@ -399,10 +400,12 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both resets
 at 1, runs both clocks at 20 ns in phase, and changes ``scan_in`` within the
 5 ns budget after the rising edge. ``scan_en`` also enables every clock gate.
 ``scan_out[n]`` then shows the bit applied to ``scan_in[n]`` as many rising
-edges earlier as chain n holds flops. The shift constraints leave ``scan_en``
-free, so a capture edge at 20 ns with ``scan_en`` at 0 is timed as well. The
-SRAMs' BIST inputs are tied off inside the block, so the memories have no test
-access from the pins.
+edges earlier as chain n holds flops. ``scan_en`` changes only while both
+clocks are stopped, before and after each capture edge: the shift constraints
+bound its tree to 7.5 ns from the pin and check no hold on it. They hold no
+value on ``scan_en``, so a capture edge at 20 ns with ``scan_en`` at 0 is timed
+as well. The SRAMs' BIST inputs are tied off inside the block, so the memories
+have no test access from the pins.
 
 Revisions
 ---------
