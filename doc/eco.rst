@@ -278,6 +278,26 @@ help, the script warns (FLW-961) and connects the input directly. The
 spare's distance from its first place, each clock wire and each isolation
 are written to the ECO's report.
 
+The choice by distance does not price the patch's own path, which runs
+through spares of several clusters. The first choice is therefore improved
+on a timing model of the patch at the slow corner (``flow/eco_timing.tcl``).
+The model reads from the timer, before the patch is connected, the arrival
+at each start net's driver, the required time at each pin that the patch
+reconnects and the latency of each clock leaf. Each patch cell adds its
+Liberty delay (``flow/eco_delays.py``: the delay at the table's first load
+plus its drive resistance times the load) for the half-perimeter wire of its
+output net at 0.2 fF/um (``ECO_WIRE_FF_PER_UM``) and 3 fF a pin, with the
+drive term scaled by 1.5 (``ECO_SLEW_FACTOR``) for the slower edge at the
+next gate. A start driver adds the same for its new branch, its own worst
+path loses that delay, and a new flop's clock arrives later by the delay of
+its clock wire. The script then moves a cell to another free spare of its
+type, or swaps two cells of one type, while that lowers the sum of the
+endpoints' shortfalls under 0.6 ns (``ECO_MODEL_TARGET_NS``; the setup goal
+is 0.15 ns and the model leaves out routed detours and coupling) and, at
+equal shortfall, the patch's wire, in up to eight passes. The estimates
+before and after, and the ten worst endpoints, are written to the ECO's
+report. The routed and extracted timing, not the estimate, decides.
+
 The script takes the nearest free spare of a type at any distance, and stops
 (FLW-960) only if no free spare of that type is left. The spare plan is then
 corrected for the next base, and the ECO never places a new cell instead.

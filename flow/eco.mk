@@ -28,7 +28,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(ECO_CORES)
 
 ECO_SCRIPTS = $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/eco_slack.tcl $(CURDIR)/flow/corner_spef.tcl $(CURDIR)/scripts/eco_patch.py \
-	$(CURDIR)/flow/eco_route.py $(CURDIR)/flow/eco_splice.py $(CURDIR)/flow/eco_wires.py
+	$(CURDIR)/flow/eco_route.py $(CURDIR)/flow/eco_splice.py $(CURDIR)/flow/eco_wires.py \
+	$(CURDIR)/flow/eco_timing.tcl $(CURDIR)/flow/eco_delays.py
 
 # Metal-only changes: the patch is mapped onto the base's spare types (the
 # mix of place.mk less the diode). A patch input on a start net pays for its
@@ -41,6 +42,14 @@ export ECO_SPARE_TYPES := $(filter-out sg13g2_antennanp,$(filter sg13g2_%,\
 	$(shell sed -n '/^export SPARE_MIX/,/[^\\]$$/p' flow/place.mk)))
 export ECO_CRITICAL_NS = 0.3
 export ECO_WIRE_NS_PER_UM = 0.004
+# The spare choice is then improved on a timing model of the patch
+# (flow/eco_timing.tcl): wire at 0.2 fF/um, the drive term scaled by 1.5 for
+# the slower edge at the next gate, and every endpoint's estimate held to
+# 0.6 ns where it can be, since the setup goal is 0.15 ns and the estimate
+# leaves out the routed detours and the coupling.
+export ECO_WIRE_FF_PER_UM = 0.2
+export ECO_SLEW_FACTOR = 1.5
+export ECO_MODEL_TARGET_NS = 0.6
 
 .PHONY: eco2 eco eco2-synth eco-synth
 

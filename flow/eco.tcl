@@ -273,6 +273,12 @@ source $patch_file
 puts $report [string trim [read [set patch_report [open $::env(REPORTS_DIR)/eco_patch.txt]]]]
 close $patch_report
 
+# Delay model of the cells at the slow corner, for the spare choice
+set delay_file $::env(RESULTS_DIR)/6_eco_delays.tcl
+exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/eco_delays.py [lindex $::env(LIB_FILES) 0] $delay_file >@ stdout 2>@ stderr
+source $delay_file
+source $::env(FLOW_DIR)/eco_timing.tcl
+
 # New cells and registers
 set touched [dict create]
 set pin_changes [dict create]
@@ -294,6 +300,21 @@ foreach entry [concat $eco_registers $eco_cells] {
       const {lappend constants [list $iterm $value]}
       db {lappend pending [list $iterm $value]}
     }
+  }
+}
+
+# Required times at the pins that the patch reconnects, read before they
+# leave their start nets (flow/eco_timing.tcl)
+set endpoint_required [dict create]
+foreach entry $eco_changes {
+  lassign $entry name pin reference
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" && [dict exists $instance_of $name]} {
+    set inst [dict get $instance_of $name]
+  }
+  if {$inst ne "NULL"} {
+    set key "[$inst getName]/$pin"
+    dict set endpoint_required $key [model_pin_required $key]
   }
 }
 
@@ -531,6 +552,25 @@ foreach inst $order {
   set spare [lindex $best 0]
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
   dict set spare_of $inst $spare
+}
+
+# The first choice is then improved on the patch's timing model
+model_build $order $pending $endpoint_required
+set first_score [model_eval $spare_of]
+puts $report [format "spare choice by distance: estimated worst slack %.3f ns, shortfall %.3f ns under %.2f ns, patch wire %.0f um" \
+  [lindex $first_score 1] [lindex $first_score 0] $model_target [lindex $first_score 2]]
+set spare_of [model_refine $spare_of]
+lassign [model_eval $spare_of 1] shortfall worst wire estimates
+puts $report [format "spare choice on the timing model: estimated worst slack %.3f ns, shortfall %.3f ns under %.2f ns, patch wire %.0f um" \
+  $worst $shortfall $model_target $wire]
+foreach estimate [lrange $estimates 0 9] {
+  puts $report [format "  estimated slack %.3f ns at %s" [lindex $estimate 1] [lindex $estimate 0]]
+}
+
+foreach inst $order {
+  set master [[$inst getMaster] getName]
+  lassign [dict get $places $inst] x y
+  set spare [dict get $spare_of $inst]
   $spare setDoNotTouch 0
   if {$master eq "sg13g2_sdfrbp_1"} {
     odb::dbStringProperty_create $spare eco_register [$inst getName]
