@@ -560,11 +560,21 @@ set first_score [model_eval $spare_of]
 puts $report [format "spare choice by distance: estimated worst slack %.3f ns, shortfall %.3f ns under %.2f ns, patch wire %.0f um" \
   [lindex $first_score 1] [lindex $first_score 0] $model_target [lindex $first_score 2]]
 set spare_of [model_refine $spare_of]
-lassign [model_eval $spare_of 1] shortfall worst wire estimates
+lassign [model_eval $spare_of 1] shortfall worst wire estimates cell_estimates
 puts $report [format "spare choice on the timing model: estimated worst slack %.3f ns, shortfall %.3f ns under %.2f ns, patch wire %.0f um" \
   $worst $shortfall $model_target $wire]
 foreach estimate [lrange $estimates 0 9] {
   puts $report [format "  estimated slack %.3f ns at %s" [lindex $estimate 1] [lindex $estimate 0]]
+}
+foreach estimate $cell_estimates {
+  lassign $estimate name master spare time slack
+  puts $report [format "  %s (%s) on %s: estimated arrival %.3f ns, slack %s" $name $master $spare $time \
+    [expr {$slack eq "inf" ? "none" : [format "%.3f ns" $slack]}]]
+}
+# ECO_CHOICE_ONLY=1 stops here, to judge the spare choice alone
+if {[info exists ::env(ECO_CHOICE_ONLY)] && $::env(ECO_CHOICE_ONLY)} {
+  close $report
+  utl::error FLW 974 "Stopped after the spare choice (ECO_CHOICE_ONLY)."
 }
 
 foreach inst $order {

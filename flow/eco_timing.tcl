@@ -9,10 +9,11 @@
 # ECO_WIRE_FF_PER_UM and 3 fF a pin, with the drive term scaled by
 # ECO_SLEW_FACTOR for the slower edge that the next gate sees; a start net's
 # driver adds the same for its new branch, and a new register's clock the
-# delay of its clock wire. Moves of one cell to another free spare of its type,
-# and swaps of two cells of one type, are kept while they lower the sum of
-# the endpoints' shortfalls under ECO_MODEL_TARGET_NS and, at equal shortfall,
-# the patch's wire.
+# delay of its clock wire. Moves of one cell to another free spare of its type
+# (near its spare or near the centre of what it connects to), and swaps of
+# two cells of one type, are kept while they lower the sum of the shortfalls
+# under ECO_MODEL_TARGET_NS, at every endpoint and at every patch cell's
+# output, and, at equal shortfall, the patch's wire.
 
 set model_target $::env(ECO_MODEL_TARGET_NS)
 set model_wire_pf [expr {$::env(ECO_WIRE_FF_PER_UM) * 0.001}]
@@ -296,6 +297,8 @@ proc model_eval {assignment {detail 0}} {
     dict set clock $node [list [expr {$latency + $::model_slew * $slope * $distance * $::model_wire_pf}] $period]
   }
   # Arrivals in the patch's order of dependence
+  set delay [dict create]
+  set computed {}
   set remaining $::model_nodes
   while {[llength $remaining] > 0} {
     set next {}
@@ -331,7 +334,9 @@ proc model_eval {assignment {detail 0}} {
           continue
         }
       }
-      dict set arrival $node [expr {$ready + [model_cell_delay $master $out_load]}]
+      dict set delay $node [model_cell_delay $master $out_load]
+      dict set arrival $node [expr {$ready + [dict get $delay $node]}]
+      lappend computed $node
     }
     if {[llength $next] == [llength $remaining]} {
       utl::error FLW 972 "The patch's gates form a loop: [lmap node $next {$node getName}]."
@@ -359,6 +364,35 @@ proc model_eval {assignment {detail 0}} {
       lappend endpoints [list "[$node getName]/$pin" [expr {$latency + $period - $::model_setup_ns - $time}]]
     }
   }
+  # Required time at each cell's output, back from the endpoints, so that
+  # every cell on a path under the target counts and not only the path that
+  # sets an endpoint's arrival
+  set required [dict create]
+  foreach node [lreverse $computed] {
+    set time inf
+    foreach name [dict get $::model_outputs $node] {
+      if {![dict exists $::model_nets $name]} {
+        continue
+      }
+      foreach fixed [dict get $::model_nets $name fixed] {
+        set at [lindex $fixed 3]
+        if {[string is double -strict $at]} {
+          set time [expr {min($time, $at)}]
+        }
+      }
+      foreach load [dict get $::model_nets $name loads] {
+        if {[dict exists $clock $load]} {
+          lassign [dict get $clock $load] latency period
+          if {$period ne "inf"} {
+            set time [expr {min($time, $latency + $period - $::model_setup_ns)}]
+          }
+        } elseif {[dict exists $required $load]} {
+          set time [expr {min($time, [dict get $required $load] - [dict get $delay $load])}]
+        }
+      }
+    }
+    dict set required $node $time
+  }
   set shortfall 0.0
   set worst inf
   foreach endpoint $endpoints {
@@ -366,10 +400,53 @@ proc model_eval {assignment {detail 0}} {
     set worst [expr {min($worst, $slack)}]
     set shortfall [expr {$shortfall + max(0.0, $::model_target - $slack)}]
   }
+  dict for {node time} $required {
+    if {$time ne "inf" && [string is double -strict $time]} {
+      set shortfall [expr {$shortfall + max(0.0, $::model_target - ($time - [dict get $arrival $node]))}]
+    }
+  }
   if {$detail} {
-    return [list $shortfall $worst $wire [lsort -real -index 1 $endpoints]]
+    set cells [lmap node $computed {
+      set time [dict get $required $node]
+      list [$node getName] [[$node getMaster] getName] [[dict get $assignment $node] getName] \
+        [dict get $arrival $node] [expr {$time eq "inf" ? "inf" : $time - [dict get $arrival $node]}]
+    }]
+    return [list $shortfall $worst $wire [lsort -real -index 1 $endpoints] $cells]
   }
   return [list $shortfall $worst $wire]
+}
+
+# Centre of what a cell connects to in the patch: its inputs' drivers, its
+# loads and the pins it reconnects, at their present places
+proc model_neighbours {node assignment} {
+  set xs {}
+  set ys {}
+  foreach input [dict get $::model_inputs $node] {
+    lassign $input kind value pin
+    if {$kind eq "net"} {
+      lassign [model_center [dict get $assignment [dict get $::model_nets $value driver]]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach name [dict get $::model_outputs $node] {
+    if {![dict exists $::model_nets $name]} {
+      continue
+    }
+    foreach load [dict get $::model_nets $name loads] {
+      lassign [model_center [dict get $assignment $load]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach fixed [dict get $::model_nets $name fixed] {
+      lappend xs [lindex $fixed 1]
+      lappend ys [lindex $fixed 2]
+    }
+  }
+  if {[llength $xs] == 0} {
+    return [model_center [dict get $assignment $node]]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 proc model_better {score best} {
@@ -391,14 +468,20 @@ proc model_refine {assignment} {
     foreach node $nodes {
       set master [[$node getMaster] getName]
       set current [dict get $assignment $node]
-      lassign [model_center $current] cx cy
-      set candidates [lmap spare [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}] {
-        lassign [model_center $spare] sx sy
-        list $spare [expr {abs($sx - $cx) + abs($sy - $cy)}]
-      }]
+      set free_spares [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}]
+      set tried [dict create]
+      foreach point [list [model_center $current] [model_neighbours $node $assignment]] {
+        lassign $point cx cy
+        set candidates [lmap spare $free_spares {
+          lassign [model_center $spare] sx sy
+          list $spare [expr {abs($sx - $cx) + abs($sy - $cy)}]
+        }]
+        foreach entry [lrange [lsort -real -index 1 $candidates] 0 [expr {$::model_candidates / 2 - 1}]] {
+          dict set tried [lindex $entry 0] 1
+        }
+      }
       set choice ""
-      foreach entry [lrange [lsort -real -index 1 $candidates] 0 [expr {$::model_candidates - 1}]] {
-        set spare [lindex $entry 0]
+      foreach spare [dict keys $tried] {
         set trial [dict replace $assignment $node $spare]
         set score [model_eval $trial]
         if {[model_better $score $best]} {
