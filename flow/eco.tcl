@@ -972,9 +972,14 @@ proc route_changes {label} {
         lassign $line kind diode net
         set inst [$block findInst $diode]
         $inst setDoNotTouch 0
+        # The router's list gives a name with or without the database's
+        # escapes before brackets
         set target [$block findNet $net]
         if {$target eq "NULL"} {
           set target [$block findNet [string map {\\ {}} $net]]
+        }
+        if {$target eq "NULL"} {
+          set target [$block findNet [string map {[ \\[ ] \\]} [string map {\\ {}} $net]]]
         }
         if {$inst eq "NULL" || $target eq "NULL"} {
           utl::error FLW 966 "Spare diode $diode or net $net is not in the database."
