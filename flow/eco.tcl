@@ -574,7 +574,7 @@ foreach estimate $cell_estimates {
 # ECO_CHOICE_ONLY=1 stops here, to judge the spare choice alone
 if {[info exists ::env(ECO_CHOICE_ONLY)] && $::env(ECO_CHOICE_ONLY)} {
   close $report
-  utl::error FLW 974 "Stopped after the spare choice (ECO_CHOICE_ONLY)."
+  utl::error FLW 979 "Stopped after the spare choice (ECO_CHOICE_ONLY)."
 }
 
 foreach inst $order {

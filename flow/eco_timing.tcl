@@ -26,7 +26,7 @@ proc model_cell_delay {master load_pf} {
   if {[dict exists $::eco_delay_model $master]} {
     lassign [dict get $::eco_delay_model $master] intrinsic slope
   } else {
-    utl::error FLW 970 "No delay model of $master (flow/eco_delays.py)."
+    utl::error FLW 975 "No delay model of $master (flow/eco_delays.py)."
   }
   return [expr {$intrinsic + $::model_slew * $slope * $load_pf}]
 }
@@ -118,7 +118,7 @@ proc model_leaf {net} {
       set at [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
     if {$root eq ""} {
-      utl::error FLW 971 "Clock leaf [$net getName] reaches no clock port."
+      utl::error FLW 976 "Clock leaf [$net getName] reaches no clock port."
     }
     set driver [$net getFirstOutput]
     set slope [expr {$driver eq "NULL" ? 0.0 : [model_slope [[[$driver getInst] getMaster] getName]]}]
@@ -339,7 +339,7 @@ proc model_eval {assignment {detail 0}} {
       lappend computed $node
     }
     if {[llength $next] == [llength $remaining]} {
-      utl::error FLW 972 "The patch's gates form a loop: [lmap node $next {$node getName}]."
+      utl::error FLW 977 "The patch's gates form a loop: [lmap node $next {$node getName}]."
     }
     set remaining $next
   }
@@ -513,7 +513,7 @@ proc model_refine {assignment} {
         dict set assignment $target $current
       }
     }
-    utl::info FLW 973 [format "Spare choice pass %d: shortfall %.3f ns under %.2f, worst estimated slack %.3f ns, patch wire %.0f um." \
+    utl::info FLW 978 [format "Spare choice pass %d: shortfall %.3f ns under %.2f, worst estimated slack %.3f ns, patch wire %.0f um." \
       $pass {*}[lrange $best 0 0] $::model_target {*}[lrange $best 1 2]]
     if {!$improved} {
       break
