@@ -91,8 +91,12 @@ def shapes(text):
                     point = new_point
                     index = close + 1
                 elif token == "RECT":
+                    # A patch is kept by its absolute corners, since a wire
+                    # written again may give the same patch from another point
                     close = tokens.index(")", index)
-                    found[layer][("rect", point, tuple(tokens[index + 2:close]))] += 1
+                    offsets = [int(value) for value in tokens[index + 2:close]]
+                    x, y = int(point[0]), int(point[1])
+                    found[layer][("rect", (x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]))] += 1
                     index = close + 1
                 elif token in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
                     index += 2

@@ -194,3 +194,12 @@ own-masks-selftest:
 		> $(OWN)/masks_fault.log
 	grep -q "^FAIL held masks changed: Metal5$$" $(OWN)/masks_fault.log
 	@echo "mask comparison failed on the moved Metal5 wire"
+	line=$$(grep -m1 -n "NEW Metal5 ( [0-9]* [0-9]* ) RECT ( -575 -100 0 100 )" $(RESULTS)/6_final.def | cut -d: -f1); \
+	test -n "$$line"; \
+	sed "$${line}s/NEW Metal5 ( \([0-9]*\) \([0-9]*\) ) RECT ( -575 -100 0 100 )/NEW Metal5 ( \1 \2 ) RECT ( -575 -100 0 1100 )/" \
+		$(RESULTS)/6_final.def > $(OWN)/masks_rect_fault.def; \
+	! cmp -s $(RESULTS)/6_final.def $(OWN)/masks_rect_fault.def
+	! $(PYTHON_EXE) scripts/mask_diff.py $(RESULTS)/6_final.def $(OWN)/masks_rect_fault.def --held "$(HELD_MASKS)" \
+		> $(OWN)/masks_rect_fault.log
+	grep -q "^FAIL held masks changed: Metal5$$" $(OWN)/masks_rect_fault.log
+	@echo "mask comparison failed on the grown Metal5 patch"
