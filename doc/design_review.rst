@@ -439,11 +439,15 @@ the bench run or flow run that covers it. Bench runs are named by their
        of its driver's setup slack and counts the wire four times over where
        less than 0.3 ns would be left. Where the chosen spare still leaves
        less, the input goes through one spare buffer per start net at that
-       net's nearest start pin (Engineering changes, Choosing a spare).
-     - metal-only ECO one on the 1.2 base (``runs/signoff_r12.rst``): open.
-       It misses setup by 0.742 ns from ``decision_channel[1]`` through
-       patch gates on spares of several clusters; the rule prices the start
-       driver's load but not the patch path's own delay
+       net's nearest start pin. The choice is then improved on a timing
+       model of the patch, which prices the patch path's own delay through
+       the spares (Engineering changes, Choosing a spare).
+     - metal-only ECO one on the 1.2 base (``runs/signoff_r13.rst``): open.
+       The model took its estimate from -1.296 to -0.711 ns, and sign-off
+       reads -0.457 ns (run r12a, by distance alone: -0.742) from
+       ``decision_channel[1]`` through the channel decode and five patch
+       gates on spares of clusters about 100 um apart. ECO two: +1.453 ns at
+       its pins (estimate +1.433)
    * - R40
      - serious
      - A ``dont_touch`` spare flop stops the tree builder (ODB-0370), and

@@ -291,12 +291,19 @@ drive term scaled by 1.5 (``ECO_SLEW_FACTOR``) for the slower edge at the
 next gate. A start driver adds the same for its new branch, its own worst
 path loses that delay, and a new flop's clock arrives later by the delay of
 its clock wire. The script then moves a cell to another free spare of its
-type, or swaps two cells of one type, while that lowers the sum of the
-endpoints' shortfalls under 0.6 ns (``ECO_MODEL_TARGET_NS``; the setup goal
-is 0.15 ns and the model leaves out routed detours and coupling) and, at
-equal shortfall, the patch's wire, in up to eight passes. The estimates
-before and after, and the ten worst endpoints, are written to the ECO's
-report. The routed and extracted timing, not the estimate, decides.
+type (among those nearest its spare and nearest the centre of what it
+connects to), or swaps two cells of one type, while that lowers the sum of
+the shortfalls under 0.6 ns (``ECO_MODEL_TARGET_NS``; the setup goal is
+0.15 ns and the model leaves out routed detours and coupling) and, at equal
+shortfall, the patch's wire, in up to eight passes. The shortfalls are
+counted at every endpoint and at every patch cell's output, from required
+times taken back through the patch, so that a move on one of two parallel
+paths counts. The estimates before and after, the ten worst endpoints and
+each cell's estimated arrival and slack are written to the ECO's report;
+``ECO_CHOICE_ONLY=1`` stops the script there. The routed and extracted
+timing, not the estimate, decides: on the 1.2 base ECO two's pins were
+estimated at +1.433 ns and routed at +1.453 ns, and ECO one's worst path at
+-0.711 ns against -0.457 ns at sign-off (``runs/signoff_r13.rst``).
 
 The script takes the nearest free spare of a type at any distance, and stops
 (FLW-960) only if no free spare of that type is left. The spare plan is then

@@ -372,3 +372,33 @@ without macros.
      - 840,318
      - 44,342 (9 spares used)
      - signoff_r12.rst
+   * - r13a, release 1.2: base rebuilt from an empty build folder on a new machine (f4cd93a)
+     - GDS, make signoff and signoff run --release (base): SIGNOFF PASS, 31 checks, every figure as r12a
+     - +0.313
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 840,318 (806,419 without spares)
+     - 44,342 (2,669 spares)
+     - signoff_r13.rst
+   * - r13a, ECO two metal-only, spare choice on the timing model (5f8077e)
+     - GDS, whole sign-off (eco2): FAIL on rebuilt only (scan_in[5] entries); views renewed; --release: SIGNOFF PASS, 32 checks
+     - +0.311
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 840,318
+     - 44,342 (9 spares used)
+     - signoff_r13.rst
+   * - r13a, ECO one metal-only, spare choice on the timing model (91017d2)
+     - GDS, whole sign-off (eco): FAIL on slack, the setup goal, rebuilt and record; the other 28 checks pass, frozen, DRC and LVS among them
+     - -0.457
+     - -1.566 (4 endpoints)
+     - +0.061 (fast)
+     - 0
+     - 0 (router and KLayout decks; LVS clean)
+     - 840,318
+     - 44,342 (32 spares used)
+     - signoff_r13.rst

@@ -29,17 +29,23 @@ empty folder (run r11i, `runs/signoff_r11i.rst`), printed SIGNOFF PASS for the
 base (31 checks), ECO two (32) and ECO one (32), and `signoff run --release`
 on each printed SIGNOFF PASS as well.
 
-**Release 1.2 is in progress** (`runs/signoff_r12.rst`): the base carries
-spare cells, and both ECOs are derived again from them as metal-only
-changes. On the candidate run r12a the base and ECO two pass every check of
-the design at sign-off (ECO two: no instance added, removed, moved or
-resized; the base layers and every layer from Via4 up unchanged), and
-failed only `rebuilt` and `record`. With the views renewed and the figures
-recorded, `signoff run --record` of each on the same databases (run r12b)
-printed SIGNOFF PASS: base 30 checks, ECO two 31. ECO one is built as a metal-only change (29 spares,
-no instance added, removed or moved) but misses setup by 0.742 ns through
-its patch gates on spares of several clusters, and is not signed off. The release run (`make signoff` from an empty build folder and
-`signoff run --release` on each revision) has not been made.
+**Release 1.2 is in progress** (`runs/signoff_r13.rst`, earlier
+`runs/signoff_r12.rst`): the base carries spare cells, and both ECOs are
+derived again from them as metal-only changes. Run r13a rebuilt it from an
+empty build folder on a new machine. The base reproduced run r12a in every
+recorded figure and printed SIGNOFF PASS (31 checks) in `make signoff` and
+again in `signoff run --release`, at commit f4cd93a (no later commit changes
+an input of the base flow). ECO two, built again with the spare choice on
+the patch's timing model (commit 5f8077e), adds, removes, moves and resizes
+no instance, changes only Metal1 to Metal4 and Via1 to Via3, and passed
+every design check; its views were renewed (commit f45b6f2) and `signoff
+run --release` on it printed SIGNOFF PASS (32 checks). ECO one is built as a
+metal-only change (27 spares for the patch and 5 spare diodes, no instance
+added, removed or moved) but misses setup by 0.457 ns (r12a: 0.742) through
+its patch gates, and is not signed off: its sign-off run fails `slack`, the
+setup goal, `rebuilt` and `record` and passes the other 28 checks, DRC, LVS,
+`frozen` and the bench among them (pending rows under `chalawan_lbt-eco:`).
+So release 1.2 is not signed off.
 
 ### Release history
 
@@ -81,26 +87,28 @@ its patch gates on spares of several clusters, and is not signed off. The releas
 
 ### Targets of 1.2
 
-Measured on the candidate run r12a (`runs/signoff_r12.rst`), not yet on a
-release run. Reach and mask lists come from the project's scripts
-(`make own-spares`, `scripts/mask_diff.py`), skew and insertion from
-`make own-clock`, the rest from the sign-off runs.
+Measured on run r13a (`runs/signoff_r13.rst`; the base's figures equal those
+of the candidate run r12a). Reach and mask lists come from the project's
+scripts (`make own-spares`, `scripts/mask_diff.py`), skew and insertion from
+`make own-clock`, the rest from the sign-off runs. A change of
+`scan_en` in shift is not timed against a running edge: the integration
+notes state that it changes only while both clocks are stopped.
 
-| item | 1.1 (r11i) | 1.2 target | 1.2 (r12a): base / ECO two / ECO one | met |
+| item | 1.1 (r11i) | 1.2 target | 1.2 (r13a): base / ECO two / ECO one | met |
 |---|---|---|---|---|
 | spare cells in the base | none | the plan's mix and count, at most 5% of the standard-cell area | 157 clusters, 2,669 cells, 33,898 um2: 4.20% of the other cells (806,419 um2) | yes |
 | spare reach (own script on the routed base) | | every register within 120 um of a spare flop and of every spare gate type | worst 108.1 um to a flop, 113.2 um to any type (`buf_4`) | yes |
-| ECO instances added / removed / moved / resized | ECO two 6 / 0 / 0 / -, ECO one 27 / 0 / 0 / - | 0 / 0 / 0 / 0 in each ECO | ECO two 0 / 0 / 0 / 0 (9 spares used, 33 nets rerouted, by sign-off); ECO one 0 / 0 / 0 by its script (29 spares, 109 nets), not signed off | ECO two yes; ECO one open |
-| base layers of each ECO (`[frozen]` `base_layers`) | all changed | unchanged | ECO two unchanged (0 changes); ECO one not built yet | ECO two yes; ECO one open |
-| masks changed by each ECO | every layer | at most Metal1 to Metal4 and Via1 to Via3; Via4 and above held | ECO two Metal1 to Metal4, Via1 to Via3 (held layers 0 changes at sign-off); ECO one not built yet | ECO two yes; ECO one open |
-| worst setup slack, slow corner, sign-off | +0.255 ns | at least +0.150 ns | +0.313 / +0.312 / -0.742 by the ECO script's timing (not signed off) | base, ECO two yes; ECO one no |
-| worst hold slack, fast corner, sign-off | +0.076 / +0.076 / +0.069 ns | at least +0.050 ns | +0.084 / +0.084 / +0.084 by the ECO script's timing | base, ECO two yes; ECO one open |
-| slew at every clock-tree pin, typical corner | 123.0 ps | at most 150 ps | 103.4 ps at sign-off (base) | yes |
+| ECO instances added / removed / moved / resized | ECO two 6 / 0 / 0 / -, ECO one 27 / 0 / 0 / - | 0 / 0 / 0 / 0 in each ECO | ECO two 0 / 0 / 0 / 0 (9 spares, 33 nets rerouted, by sign-off); ECO one 0 / 0 / 0 / 0 (32 spares, 104 nets rerouted, by sign-off) | yes |
+| base layers of each ECO (`[frozen]` `base_layers`) | all changed | unchanged | ECO two unchanged (0 changes at sign-off); ECO one unchanged (0 changes) | yes |
+| masks changed by each ECO | every layer | at most Metal1 to Metal4 and Via1 to Via3; Via4 and above held | ECO two Metal1 to Metal4, Via1 to Via3 (held layers 0 changes at sign-off); ECO one the same (own script; held layers 0 changes at sign-off) | yes |
+| worst setup slack, slow corner, sign-off | +0.255 ns | at least +0.150 ns | +0.313 / +0.311 / -0.457 (4 endpoints, -1.566 ns in all) | base, ECO two yes; ECO one no |
+| worst hold slack, fast corner, sign-off | +0.076 / +0.076 / +0.069 ns | at least +0.050 ns | +0.084 / +0.084 / +0.061 | yes |
+| slew at every clock-tree pin, typical corner | 123.0 ps | at most 150 ps | 103.4 ps at sign-off (base, r12a; the same tree in r13a) | yes |
 | `clk_core` skew, slow corner, clock report | 1.012 ns | no worse than 1.1 (the 0.40 ns row of 1.1 stays listed) | 1.186 ns; mean insertion 2.166 ns | no |
 | LEF abstract `views/base` | 1.1 | identical to 1.1 | identical | yes |
-| busy-flag latency, stream throughput | 6 cycles, 245.76 Msps | unchanged, every revision | 6 cycles, 245.76 Msps in base and ECO two; ECO one not built (its patched RTL passes the bench as in 1.1) | base, ECO two yes |
-| cell area, power (typical, workload) | 803,043 um2, 55.00 mW | stated, with the spares' share of each | 840,318 um2, of which spares 33,898 (4.0%); 55.59 mW, clock 14.83, spares' leakage 0.5 uW (under 0.01%) | stated |
-| verdict | SIGNOFF PASS, three revisions | SIGNOFF PASS, three revisions | not yet: base and ECO two failed only `rebuilt` and `record` on the candidate; release run not made | no |
+| busy-flag latency, stream throughput | 6 cycles, 245.76 Msps | unchanged, every revision | 6 cycles, 245.76 Msps in base and ECO two at sign-off; ECO one the same | yes |
+| cell area, power (typical, workload) | 803,043 um2, 55.00 mW | stated, with the spares' share of each | 840,318 um2, of which spares 33,898 (4.0%); 55.59 mW (ECO two 55.60), clock 14.83, spares' leakage 0.5 uW (under 0.01%) | stated |
+| verdict | SIGNOFF PASS, three revisions | SIGNOFF PASS, three revisions | base and ECO two SIGNOFF PASS with `--release`; ECO one SIGNOFF FAIL (slack, setup goal, rebuilt, record) | no |
 
 ### Targets of 1.1
 
@@ -197,35 +205,36 @@ the full RTL at 16 taps (frozen), the self-checking testbench (now in the
 lock), the constraints by mode, the flow from RTL to a routed, filled GDS with
 the outline frozen as numbers, eight scan chains, the power grid with the
 chip's TopMetal2 feed points, the hand-off views with their check, both ECOs,
-and the integration notes (`doc/integration.rst`). Release 1.0 is signed off
+and the integration notes (`doc/integration.rst`), which with the interface
+state that `reg_req` must be low when `rst_reg_n` rises and that `scan_en`
+changes only while both clocks are stopped. Release 1.0 is signed off
 in all three revisions at commit 4c5cb6d, release 1.1 at commit 3073d7e
 (run r11i).
 
-Open for 1.2 (`runs/signoff_r12.rst`; project rows under `release-1.2:` in
+Open for 1.2 (`runs/signoff_r13.rst`; project rows under `release-1.2:` in
 `signoff/pending`):
 
-- ECO one on the 1.2 base. Its patch maps onto the spares (19 gates and the
-  eight flags on spare flops clocked from their channels' gated leaves), its
-  routing converged in six rounds (13 other nets in the way routed again
-  with it, a round with 40 router iterations, two spare diodes for antenna
-  faults), and it adds, removes and moves no instance. It misses setup by
-  0.742 ns on `u_segmenter.decision_channel[1]` to `duty_address[3]`
-  through `spare_109_o21ai_1_0`: the spare choice prices the new wire's load
-  on a critical start driver, not the delay of the patch path through spares
-  of several clusters. Timing the patch path in the choice is next, then its
-  views, own checks and sign-off.
-- The release run: `make signoff` from an empty build folder and `signoff
-  run --release` on each revision, after the ECO one build. `runs/signoff.csv`
-  was renewed for the base and ECO two from the record runs of r12a.
+- ECO one on the 1.2 base (run r13a). It is built as a metal-only change:
+  27 spares for the patch (19 gates, the eight flags on spare flops of their
+  channels' gated leaves) and 5 spare diodes, 104 nets routed in four
+  rounds, no instance added, removed or moved. It misses setup by 0.457 ns
+  (r12a: 0.742) on `u_segmenter.decision_channel[1]` to `duty_address[3]`:
+  the channel decode, a new branch of its buffered net, then five `_1` gates
+  on spares of clusters about 100 um apart before the path reaches
+  `_59208_`, whose start slack was +1.93 ns. The spare choice now runs on a
+  timing model of the patch (`flow/eco_timing.tcl`), which put the path at
+  -0.711 ns (0.25 ns pessimistic) and could not do better by moves and
+  swaps: each cluster has one spare flop, so the eight flags take eight
+  clusters, and the patch output still reaches two far loads. A denser
+  spare plan in the segmenter (a base change) or a spare buffer taking the
+  far, uncritical load is next; neither was tried.
+- The release run: the base and ECO two of run r13a have their `--release`
+  runs (above); ECO one has none, since it misses setup.
 - `clk_core` skew 1.186 ns on the 1.2 base against the target of no worse
   than 1.1 (1.012 ns); the latest sink is again a leaf of bank 3's slices.
   The named fix (a clock gate for each side of bank 3) was not tried.
 - Power 55.59 mW against 1.1's 55.00 (the 1.2 target states it): the clock
   network draws 0.49 mW more in the tree built again around the clusters.
-- The spare flops of ECO one went up to 354 um from their first places,
-  because a flop's cost counts twice its clock wire to a leaf with room of
-  its own gated branch; the effect on timing is known only once ECO one is
-  built.
 
 Open after 1.1 (`signoff/pending`; its rows under `release-1.1:tree:` are the
 project's own, which no sign-off check reads):
@@ -278,10 +287,11 @@ Noticed and not done:
   (`CLOCK_BALANCE_ROUTE`) and upsizing slow leaves in place of splitting them
   (`CLOCK_LEAF_FIX = upsize`) are in the flow but off; the second stopped
   with EST-0104 in its first trial.
-- The ECO script's setup step buffers a patch cell's input where the new wire
-  slows a start driver; it does not change how the script picks among
-  equivalent nets (by arrival and distance, not by the load added to a
-  critical driver), which is where ECO one's long wires came from.
+- The ECO make rules compare dates: a change to any ECO script makes both
+  ECOs build again, whatever it changes. Run r13a set the dates of the ECO
+  results after two commits that do not act on them
+  (`runs/signoff_r13.rst`, Script versions). A content stamp, as the ECO
+  source copies have, was not written.
 - `make signoff` runs its three branches side by side and prints only their
   verdict lines; the full output of each is in `build/logs`.
 
