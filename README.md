@@ -32,10 +32,10 @@ on each printed SIGNOFF PASS as well.
 **Release 1.2 is in progress** (`runs/signoff_r13.rst`, earlier
 `runs/signoff_r12.rst`): the base carries spare cells, and both ECOs are
 derived again from them as metal-only changes. Run r13a rebuilt it from an
-empty build folder on a new machine. The base reproduced run r12a in every
-recorded figure and printed SIGNOFF PASS (31 checks) in `make signoff` and
-again in `signoff run --release`, at commit f4cd93a (no later commit changes
-an input of the base flow). ECO two, built again with the spare choice on
+empty build folder on a new machine. The base, built at commit f4cd93a (no
+later commit changes an input of the base flow), reproduced run r12a in
+every recorded figure and printed SIGNOFF PASS (31 checks) in `make signoff`
+and again in `signoff run --release`. ECO two, built again with the spare choice on
 the patch's timing model (commit 5f8077e), adds, removes, moves and resizes
 no instance, changes only Metal1 to Metal4 and Via1 to Via3, and passed
 every design check; its views were renewed (commit f45b6f2) and `signoff
