@@ -133,9 +133,10 @@ host then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request
 may start once ``reg_ack`` is low. A write's effect is done in the core before
 ``reg_ack`` rises. For a register, ``reg_ack`` rises at the fourth or fifth
 ``clk_reg`` edge after the edge that first samples ``reg_req`` high. A
-histogram word also waits for the increments queued ahead of it, at most 13 at
-three core cycles each. A log word takes one more core cycle, plus the
-logger's writes to that buffer, at most eight in a row.
+histogram word also waits for the increments queued ahead of it, at most 14 at
+three core cycles each (13 waiting and one that starts as the access enters).
+A log word takes one more core cycle, plus the logger's writes to that buffer,
+at most eight in a row.
 
 Apart from an acknowledge already in flight when a core reset comes (see
 Concurrent requests), no request is acknowledged while the core is in reset or

@@ -285,8 +285,10 @@ cycles. A record goes to the active buffer at address ``COUNT[active]`` if
 that buffer is not full. Otherwise it goes to the other buffer if that one is
 not full, which then becomes active. Otherwise the record is dropped, and the
 base design keeps no trace of it. A buffer becomes full with its 256th record,
-which raises that buffer's interrupt event. The host releases a buffer by
-writing ``LOG_RELEASE``, which sets its count to zero.
+which raises that buffer's interrupt event. The event falls in the cycle after
+the record's write, so ``IRQ_STATUS`` sets its bit at edge k+7 and ``lbt_irq``
+rises at k+8. The host releases a buffer by writing ``LOG_RELEASE``, which sets
+its count to zero.
 
 Histogram
 ~~~~~~~~~

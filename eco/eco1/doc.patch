@@ -3,7 +3,7 @@ ECO one, specification and interface: the two-window burst end.
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -225,7 +225,8 @@
+@@ -226,7 +226,8 @@
       - ``THR_LOW[c]``
       - RW
       - 0
@@ -13,7 +13,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 0x020 + s
       - ``DET_THRESHOLD[s]``
       - RW
-@@ -312,6 +313,12 @@
+@@ -313,6 +314,12 @@
         A coefficient write while a sample is being correlated can give that
         one output from a mix of old and new taps, so coefficients are written
         while ``ENABLE`` is 0 or no signal is present.
@@ -26,7 +26,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - peak clear against a new correlation of that peak
       - The clear is applied first, so the peak then holds the new correlation.
     * - status or event clear against a new event
-@@ -332,7 +339,8 @@
+@@ -333,7 +340,8 @@
         high. A request still high when initialisation ends is served again.
         The core reset clears ``LOG_OVERRUN``, and no
         record is dropped while the core is in reset, since the segmenter

@@ -3,7 +3,7 @@ ECO two, specification and interface: STATUS.LOG_OVERRUN and its outcomes.
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -182,8 +182,9 @@
+@@ -183,8 +183,9 @@
       - RO, W1C
       - 0
       - [0] ``INIT_DONE``, [1] ``FILTER_OVERFLOW`` (W1C), [2]
@@ -15,7 +15,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - ``IRQ_STATUS``
       - W1C
-@@ -257,6 +258,15 @@
+@@ -258,6 +259,15 @@
  set until written with 1. Status and event bits are set again by an event in
  the same cycle as the clear, so no event is lost.
  
@@ -31,7 +31,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  Concurrent requests
  -------------------
  
-@@ -272,6 +282,11 @@
+@@ -273,6 +283,11 @@
         next cycle in which the logger does not use that macro, and returns the
         word as it is then. Records below ``LOG_COUNTb`` never change until the
         buffer is released.
@@ -43,7 +43,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - buffer release while the logger switches buffers
       - A release is applied at the edge of the cycle in which the register
         block performs the write, before the logger's decision in that cycle.
-@@ -300,7 +315,14 @@
+@@ -301,7 +316,14 @@
     * - peak clear against a new correlation of that peak
       - The clear is applied first, so the peak then holds the new correlation.
     * - status or event clear against a new event
@@ -59,7 +59,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - register request during a core reset
       - Not acknowledged until the core has left reset and initialised; then
         served once. An acknowledge that the core raised before the reset can
-@@ -308,9 +330,18 @@
+@@ -309,9 +331,18 @@
         before the reset, up to the third ``clk_reg`` edge after ``rst_core_n``
         falls, and is then cleared at the next edge, even while ``reg_req`` is
         high. A request still high when initialisation ends is served again.
@@ -90,10 +90,10 @@ diff --git a/doc/specification.rst b/doc/specification.rst
 -base design keeps no trace of it. A buffer becomes full with its 256th record,
 +logger sends an overrun event to the register block, which sets the sticky
 +``STATUS.LOG_OVERRUN`` bit at the end of that cycle. A buffer becomes full with its 256th record,
- which raises that buffer's interrupt event. The host releases a buffer by
- writing ``LOG_RELEASE``, which sets its count to zero.
- 
-@@ -917,7 +918,8 @@
+ which raises that buffer's interrupt event. The event falls in the cycle after
+ the record's write, so ``IRQ_STATUS`` sets its bit at edge k+7 and ``lbt_irq``
+ rises at k+8. The host releases a buffer by writing ``LOG_RELEASE``, which sets
+@@ -919,7 +920,8 @@
       - ``host_request`` (held until done), ``host_address[9:0]`` (buffer,
         record, half), ``buffer_release[1:0]``; back ``host_done``,
         ``host_rdata[31:0]``, ``buffer_full[1:0]``, ``full_event[1:0]``,
