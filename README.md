@@ -45,7 +45,10 @@ added, removed or moved) but misses setup by 0.457 ns (r12a: 0.742) through
 its patch gates, and is not signed off: its sign-off run fails `slack`, the
 setup goal, `rebuilt` and `record` and passes the other 28 checks, DRC, LVS,
 `frozen` and the bench among them (pending rows under `chalawan_lbt-eco:`).
-So release 1.2 is not signed off.
+So release 1.2 is not signed off. Commit dcec77d, after run r13a, changed
+only the interface and specification text and both ECO document patches, so
+no figure here changes, but the ECO copies hash `doc/` and the next `make
+signoff` builds both ECOs again.
 
 ### Release history
 
